@@ -1,0 +1,11 @@
+// Single-port SRAM wrapper, 64x256
+module ilf_sram_64x256 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]  addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+endmodule

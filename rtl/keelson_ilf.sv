@@ -1,0 +1,38 @@
+// Keelson-ILF deblocking and SAO pipeline
+module keelson_ilf #(
+  parameter int LUMA_LINES = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         pclk,
+  input  logic         presetn,
+
+  input  logic         rec_valid,
+  output logic         rec_ready,
+  input  logic [79:0]  rec_data,
+
+  input  logic         cdat_valid,
+  output logic         cdat_ready,
+  input  logic [127:0] cdat_data,
+
+  output logic         flt_valid,
+  input  logic         flt_ready,
+  output logic [79:0]  flt_data,
+
+  input  logic         psel,
+  input  logic         penable,
+  input  logic         pwrite,
+  input  logic [11:0]  paddr,
+  input  logic [31:0]  pwdata,
+  output logic [31:0]  prdata,
+  output logic         pready,
+  output logic         pslverr,
+  output logic         irq,
+
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out
+);
+
+endmodule
