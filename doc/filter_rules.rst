@@ -6,6 +6,8 @@ clause 8.8.3, and sample adaptive offset, clause 8.8.4, for 10-bit 4:2:0
 video, in the terms of the coding stream in the interface document. The
 reference model and the RTL follow it. The restatement has not been checked
 against conformance bitstreams, because none are available to this project.
+It leaves out the luma-level QP offsets of ``sps_ladf_enabled_flag``, intra
+BDPCM and negative QP values, which the interface document lists as limits.
 
 Notation: ``Clip3(a, b, x)`` limits ``x`` to ``[a, b]``, ``Clip1(x)`` is
 ``Clip3(0, 1023, x)``, ``>>`` is an arithmetic shift, and ``pi`` and ``qi``

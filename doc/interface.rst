@@ -5,7 +5,8 @@ Keelson-ILF takes reconstructed 10-bit 4:2:0 samples and per-4x4 coding data
 of one picture at a time, applies the VVC deblocking filter and SAO, and sends
 the final samples to the adaptive loop filter. This document gives what you
 see at the ports and registers, with enough detail to write a testbench from
-it. The filter arithmetic itself is given in the specification.
+it. The filter arithmetic itself is given in the specification's chapter
+"Filter arithmetic".
 
 Ports
 -----
@@ -47,6 +48,12 @@ high, the sender must hold valid and data until the beat transfers, and valid
 must not depend on ready. Keelson-ILF may lower ``rec_ready`` and
 ``cdat_ready`` in any cycle, and holds ``flt_valid`` and ``flt_data`` until
 the beat transfers. Stalls on any stream change no sample value and no order.
+
+The two input streams must be driven independently. The block joins each
+tile with the coding data of its CTU, so it may stall the sample stream until
+the coding stream has delivered that CTU's records, and the coding stream
+until the samples of an earlier CTU have arrived. A source that finishes one
+stream before it starts the other can therefore hang the block.
 
 In a beat of eight samples, sample ``i`` (``i`` = 0 is the leftmost) is on
 bits ``10*i+9`` down to ``10*i``.
@@ -196,7 +203,11 @@ Bits       Field                Meaning
 =========  ===================  ===================================================
 
 Two references are the same picture exactly when their identifiers are equal
-and both lists that carry them are used. Edge flags on the picture's left
+and both lists that carry them are used. QP values are 0 to 63, so a stream
+with a negative QpY (possible at 10 bits down to -12) is not supported, and
+the record has no intra BDPCM flag, so the rule of H.266 that sets the
+boundary strength to 0 between two intra BDPCM blocks is not applied. Both
+are limits of this version. Edge flags on the picture's left
 column and top row are ignored, since picture edges are never filtered.
 ``ctb_edge_left`` is read only where the luma ``x`` is a multiple of 16, and
 ``ctb_edge_top`` only where ``y`` is a multiple of 16.

@@ -1,0 +1,251 @@
+Keelson-ILF integration notes
+=============================
+
+Keelson-ILF is a flat hard block in ASAP7 that sits between reconstruction and
+the adaptive loop filter. It runs on the 1.0 GHz decoder pipeline clock, takes
+its configuration over APB at 100 MHz, and filters one 128x128 CTU in at most
+4,000 core cycles. These notes give what you need to place it in the SoC and
+time it. "Keelson-ILF interface" gives the ports, stream formats, output order
+and registers, and "Keelson-ILF specification" gives the design.
+
+Outline and pins
+----------------
+
+The block is a 1.6:1 rectangle. Its size is set at the first synthesis as
+(macro area + cell area) / 0.53, and the planning estimate is about
+404 x 252 um. Signals are routed on M1 to M7. M8 and M9 carry the power mesh,
+and the supply pins ``VDD`` and ``VSS`` are its M9 straps. The LEF gives the
+final outline and each pin's layer and position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Ports
+     - Side
+     - Clock
+   * - ``rec_valid``, ``rec_ready``, ``rec_data``
+     - West
+     - ``clk``
+   * - ``cdat_valid``, ``cdat_ready``, ``cdat_data``
+     - West
+     - ``clk``
+   * - ``flt_valid``, ``flt_ready``, ``flt_data``
+     - East
+     - ``clk``
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``,
+       ``pready``, ``pslverr``, ``irq``
+     - South
+     - ``pclk``
+   * - ``clk``, ``rst_n``, ``pclk``, ``presetn``
+     - South
+     - Clock and reset inputs
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - South
+     - Both, in shift mode
+
+Clocks
+------
+
+=========  =====================  =========  ========================================
+Clock      Functional mode        Shift      Notes
+=========  =====================  =========  ========================================
+``clk``    1.0 GHz                100 MHz    Uncertainty 30 ps setup and 8 ps hold
+``pclk``   100 MHz                100 MHz    Asynchronous to ``clk`` in every mode
+=========  =====================  =========  ========================================
+
+The block builds its own clock trees. From the ``clk`` pin to every flop and
+SRAM clock pin, the insertion delay is at most 350 ps, like the other decoder
+blocks, and the skew is at most 80 ps, at every corner. Balance the SoC tree
+to the block's measured insertion delay, which the hand-off reports. The
+SRAM clock pins are clocked up to about 30 ps ahead of the flops that drive
+them, on purpose, to help their hold.
+
+``clk`` and ``pclk`` need no phase relation. Every path between them passes a
+synchronizer or a held register inside the block. Both clocks must run while
+their reset is asserted, because the resets act on clock edges. In shift mode
+both run at 100 MHz with any phase between them, since no scan chain crosses
+from one clock to the other.
+
+Resets
+------
+
+===========  ========  =================  =========================================
+Reset        Clock     Minimum low time   Effect
+===========  ========  =================  =========================================
+``rst_n``    ``clk``   8 ``clk`` cycles   Core domain: registers, processing and
+                                          the picture in flight
+``presetn``  ``pclk``  4 ``pclk`` cycles  APB side only, CTU processing continues
+===========  ========  =================  =========================================
+
+Both resets are active low and may be asserted and released at any time,
+asynchronously to their clocks. Each passes a two-flop synchronizer of its own
+clock on both edges, so the block acts on a change two to three cycles later.
+Either reset may come while the other domain runs. "Keelson-ILF interface",
+section Resets, gives what you see at the ports in each case. While the core
+is in reset, ``rec_ready``, ``cdat_ready`` and ``flt_valid`` are 0, so no
+stream transfer completes.
+
+With ``test_mode`` at 1 the synchronizers are bypassed, and ``rst_n`` and
+``presetn`` reach the flops directly, so that the tester controls them.
+
+Streams
+-------
+
+The three streams follow the valid and ready rules of "Keelson-ILF
+interface", section Ports. At one CTU in 4,000 cycles, the sample input and
+the output each carry 3,072 beats a CTU and the coding input 1,026 beats,
+which keeps them busy in 77% and 26% of the cycles.
+
+The block joins each sample tile with the coding data of its 4x4 blocks, so
+the sample and coding streams of a CTU must progress together, and the block
+may hold either input while it waits for the other. Drive the two inputs
+independently, and never hold one back until the other has transferred,
+because the block would then wait forever. Stalls of the source or the sink
+change no value and no order. The throughput figure is measured with the
+source always valid and the sink always ready.
+
+Port budgets
+------------
+
+The budgets below are the delays outside the block, from the mean clock
+arrival at the block's registers. Minimum delays are 0. Each port is timed
+with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
+
+========================================================  ===========  ============
+Ports                                                     Input delay  Output delay
+========================================================  ===========  ============
+``rec_valid``, ``rec_data``                               400 ps
+``rec_ready``                                                          450 ps
+``cdat_valid``, ``cdat_data``                             550 ps
+``cdat_ready``                                                         450 ps
+``flt_ready``                                             400 ps
+``flt_valid``, ``flt_data``                                            450 ps
+``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``  4.0 ns
+``prdata``, ``pready``, ``pslverr``, ``irq``                           4.0 ns
+Every port in shift mode                                  4.0 ns       4.0 ns
+========================================================  ===========  ============
+
+The coding input has 550 ps because the parser is across the die. In
+functional mode ``scan_en`` and ``test_mode`` are held at 0.
+
+APB access timing
+-----------------
+
+The APB slave has ``pready`` and ``pslverr``. Every access crosses into the
+``clk`` domain and back, so its access phase takes three or more ``pclk``
+cycles, and the exact count depends on the phase of the two clocks.
+``prdata`` and ``pslverr`` are valid in the cycle in which ``pready`` is 1.
+After an APB reset the first access may take a few cycles more, because the
+core first finishes any access that was under way. An access that meets a
+core reset waits until the core leaves reset and then ends with ``pslverr`` =
+1. ``irq`` is a level in the ``pclk`` domain and follows ``IRQ_STATUS`` within
+four ``pclk`` cycles.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, at the kit's nominal 0.7 V,
+and is timed down to 0.63 V at SS. Its static IR drop must stay within 3% of
+each rail, measured from its own M9 straps. The SoC grid's drop down to
+those straps adds to it, so the SoC budget must leave room for both. The IR
+budget takes these SRAM powers from the requirement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 12 18
+
+   * - Instances
+     - SRAM
+     - mW each
+     - mW in all
+   * - ``luma_above_0`` to ``_4``, ``chroma_above_0`` to ``_4``
+     - fakeram7_256x256
+     - 6
+     - 60
+   * - ``coding_above_0`` to ``_2``
+     - fakeram7_2048x39
+     - 5
+     - 15
+   * - ``work_a_0`` to ``_2``, ``work_b_0`` to ``_2``
+     - fakeram_256x128
+     - 3
+     - 18
+   * - ``sao_above``
+     - fakeram7_64x256
+     - 2
+     - 2
+   * - All 20
+     -
+     -
+     - 95
+
+The standard-cell power comes from the workload run of the testbench. The
+idle figure comes from its idle run, over the window between the printed
+``idle_start_ns`` and ``idle_end_ns``, with the clock running and no CTU in
+flight. The idle standard-cell power must be at most 15% of the workload
+figure. The SRAMs are the kit's abstract models with a typical view only, so
+every power and timing figure that involves them is an estimate.
+
+Figures
+-------
+
+None of the figures below has been measured yet. The run records give each
+figure once it has been measured.
+
+=================================  ==================================  ========
+Figure                             Target or estimate                  Measured
+=================================  ==================================  ========
+Cells                              About 50,000 (estimate)             Not yet
+Core outline                       About 404 x 252 um (estimate)       Not yet
+Cycles per CTU, worst-case coding  4,000 or fewer                      Not yet
+``clk`` insertion delay            350 ps or less, every corner        Not yet
+Clock skew, flops and SRAM pins    80 ps or less, every corner         Not yet
+Cell power, workload               No limit                            Not yet
+Idle cell power                    15% of the workload figure or less  Not yet
+Static IR drop                     3% of each rail or less             Not yet
+=================================  ==================================  ========
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final routed design and puts them
+in ``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 32 46
+
+   * - View
+     - File
+     - Content
+   * - Layout
+     - ``keelson_ilf.gds``
+     - The routed block with its standard cells. The SRAMs are abstract
+       models with no layout, so their cells are empty and the SoC must merge
+       the layouts of the real SRAMs.
+   * - Abstract
+     - ``keelson_ilf.lef``
+     - Outline, pins, obstructions and supply straps
+   * - Timing
+     - ``keelson_ilf_slow.lib``, ``keelson_ilf_fast.lib``
+     - Timing models of functional mode at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C), each written with only its own corner loaded
+   * - Netlist
+     - ``keelson_ilf.v``
+     - The final netlist, with scan chains and clock trees
+   * - Parasitics
+     - ``keelson_ilf.spef``
+     - Extracted from the final layout. The kit has one set of extraction
+       rules, so one file serves both corners.
+   * - Constraints
+     - ``keelson_ilf_func.sdc``, ``keelson_ilf_shift.sdc``
+     - The block's constraints, one file for each mode
+   * - Clock arrival
+     - ``clock_arrival.rpt``
+     - Arrival of ``clk`` at every SRAM clock pin, with the least, mean and
+       greatest arrival over the flops, at SS and FF
+   * - Idle power
+     - ``idle_power.rpt``, ``idle_activity.saif``
+     - Standard-cell power over the idle window beside the workload figure,
+       and the switching activity of that window on the final netlist
