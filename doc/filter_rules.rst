@@ -8,6 +8,12 @@ reference model and the RTL follow it. The restatement has not been checked
 against conformance bitstreams, because none are available to this project.
 It leaves out the luma-level QP offsets of ``sps_ladf_enabled_flag``, intra
 BDPCM and negative QP values, which the interface document lists as limits.
+Three further simplifications are known. The chroma QP of an edge is mapped
+from the averaged QP of the two sides, where H.266 maps each side and then
+averages. A chroma segment takes one boundary strength and QP from its first
+luma 4x4 block, where H.266 takes them every four luma lines, which differs
+only where the two halves of a segment see different blocks. A subblock edge
+four samples from a transform edge cannot be given length 1 by the record.
 
 Notation: ``Clip3(a, b, x)`` limits ``x`` to ``[a, b]``, ``Clip1(x)`` is
 ``Clip3(0, 1023, x)``, ``>>`` is an arithmetic shift, and ``pi`` and ``qi``
@@ -65,10 +71,10 @@ widths for a vertical edge and the heights for a horizontal one:
 1. On a transform edge, both lengths are 1 if the transform block of ``P`` or
    ``Q`` is 4 samples. Otherwise each side's length is 7 if its transform
    block is 32 or more, else 3. A side whose record has ``sb_cu`` is then
-   limited to 5.
-2. On an inner subblock edge (``sb_edge``), the subblock length is 2 if
-   ``sb_near`` is set and 3 otherwise. Both lengths are the subblock length,
-   or on a segment that is also a transform edge, the smaller of the two.
+   limited to 5. A segment that is both a transform edge and an inner
+   subblock edge keeps these lengths.
+2. On an inner subblock edge (``sb_edge``) that is not a transform edge,
+   both lengths are 2 if ``sb_near`` is set and 3 otherwise.
 3. On a horizontal edge at a CTU boundary (``y`` a multiple of 128), the P
    length is limited to 3.
 
@@ -102,15 +108,17 @@ its maximum lengths. A side is large when its length is more than 3.
 
    dSam(k, dpq, large) =
        sp = |p3,k - p0,k|,  sq = |q0,k - q3,k|
-       if large and P large: sp = (sp + |p3,k - p(lenP),k| + 1) >> 1
-       if large and Q large: sq = (sq + |q3,k - q(lenQ),k| + 1) >> 1
-       dpq < (beta >> 2)
+       if large and lenP = 7: sp = sp + |p4,k - p5,k - p6,k + p7,k|
+       if large and lenQ = 7: sq = sq + |q4,k - q5,k - q6,k + q7,k|
+       if large and P large:  sp = (sp + |p3,k - p(lenP),k| + 1) >> 1
+       if large and Q large:  sq = (sq + |q3,k - q(lenQ),k| + 1) >> 1
+       dpq < (large ? beta >> 4 : beta >> 2)
          and sp + sq < (large ? (3 * beta) >> 5 : beta >> 3)
          and |p0,k - q0,k| < (5 * tc + 1) >> 1
 
 If a side is large, ``dL < beta``, ``dSam(0, 2*(dp0L+dq0L), 1)`` and
 ``dSam(3, 2*(dp3L+dq3L), 1)`` all hold, the long filter is used with
-``lenP`` and ``lenQ``. Otherwise the short filters are chosen with the plain
+``lenP`` and ``lenQ`` (a side that is not large takes length 3). Otherwise the short filters are chosen with the plain
 sums and both lengths limited to 3:
 
 .. code-block:: text
@@ -119,8 +127,8 @@ sums and both lengths limited to 3:
    no filtering if d >= beta
    strong if lenP = lenQ = 3, dSam(0, 2*(dp0+dq0), 0) and dSam(3, 2*(dp3+dq3), 0)
    otherwise weak, with
-     dEp = lenP > 1 and dp0 + dp3 < (beta + (beta >> 1)) >> 3
-     dEq = lenQ > 1 and dq0 + dq3 < (beta + (beta >> 1)) >> 3
+     dEp = lenP > 1 and lenQ > 1 and dp0 + dp3 < (beta + (beta >> 1)) >> 3
+     dEq = lenP > 1 and lenQ > 1 and dq0 + dq3 < (beta + (beta >> 1)) >> 3
 
 The decision holds for all four lines of the segment.
 
@@ -131,12 +139,12 @@ Strong filter, on each line:
 
 .. code-block:: text
 
-   p0' = Clip3(p0 - 2*tc, p0 + 2*tc, (p2 + 2*p1 + 2*p0 + 2*q0 + q1 + 4) >> 3)
+   p0' = Clip3(p0 - 3*tc, p0 + 3*tc, (p2 + 2*p1 + 2*p0 + 2*q0 + q1 + 4) >> 3)
    p1' = Clip3(p1 - 2*tc, p1 + 2*tc, (p2 + p1 + p0 + q0 + 2) >> 2)
-   p2' = Clip3(p2 - 2*tc, p2 + 2*tc, (2*p3 + 3*p2 + p1 + p0 + q0 + 4) >> 3)
-   q0' = Clip3(q0 - 2*tc, q0 + 2*tc, (p1 + 2*p0 + 2*q0 + 2*q1 + q2 + 4) >> 3)
+   p2' = Clip3(p2 - tc, p2 + tc, (2*p3 + 3*p2 + p1 + p0 + q0 + 4) >> 3)
+   q0' = Clip3(q0 - 3*tc, q0 + 3*tc, (p1 + 2*p0 + 2*q0 + 2*q1 + q2 + 4) >> 3)
    q1' = Clip3(q1 - 2*tc, q1 + 2*tc, (p0 + q0 + q1 + q2 + 2) >> 2)
-   q2' = Clip3(q2 - 2*tc, q2 + 2*tc, (p0 + q0 + q1 + 3*q2 + 2*q3 + 4) >> 3)
+   q2' = Clip3(q2 - tc, q2 + tc, (p0 + q0 + q1 + 3*q2 + 2*q3 + 4) >> 3)
 
 Weak filter, on each line; the line is left as it is when ``|delta| >= 10*tc``:
 
@@ -156,8 +164,8 @@ Long filter, on each line:
    refMiddle, by (lenP, lenQ):
      (5,5)        (p4 + p3 + 2*(p2 + p1 + p0 + q0 + q1 + q2) + q3 + q4 + 8) >> 4
      (3,5), (5,3) (p3 + p2 + p1 + p0 + q0 + q1 + q2 + q3 + 4) >> 3
-     (7,3)        (2*(p2 + p1 + p0 + q0) + p0 + p1 + q1 + q2 + 8) >> 4
-     (3,7)        (2*(q2 + q1 + q0 + p0) + q0 + q1 + p1 + p2 + 8) >> 4
+     (3,7)        (2*(p2 + p1 + p0 + q0) + p0 + p1 + q1 + q2 + q3 + q4 + q5 + q6 + 8) >> 4
+     (7,3)        (p6 + p5 + p4 + p3 + p2 + p1 + 2*(q2 + q1 + q0 + p0) + q0 + q1 + 8) >> 4
      (7,5), (5,7) (p5 + p4 + p3 + p2 + 2*(p1 + p0 + q0 + q1) + q2 + q3 + q4 + q5 + 8) >> 4
      (7,7)        (p6 + p5 + p4 + p3 + p2 + p1 + 2*(p0 + q0) + q1 + q2 + q3 + q4 + q5 + q6 + 8) >> 4
    refP = (p(lenP) + p(lenP-1) + 1) >> 1
@@ -188,8 +196,9 @@ segment lies inside the picture, and its ``bS`` for the plane is greater than
 4. Otherwise 0.
 
 Both lengths are 3 when the chroma transform blocks of ``P`` and ``Q`` are 8
-or more chroma samples across the edge, and 1 otherwise. On a horizontal CTU
-boundary the P length is 1.
+or more chroma samples across the edge. Otherwise both are 1, and the
+segment is filtered only if ``bS`` is 2. On a horizontal CTU boundary the P
+length is 1.
 
 The segment uses the chroma QP and the offsets of its plane, with
 ``qpc_offset`` the plane's ``CHROMA_QP_OFFSET`` field and ``TABLE`` the
@@ -205,11 +214,13 @@ plane's chroma QP table:
 Chroma decisions and filters
 ----------------------------
 
-When ``lenQ`` is 3, the large filter is chosen if, with lines 0 and 3, ``d =
-dpq0 + dpq3 < beta``, ``dSam(0, 2*dpq0, 0)`` and ``dSam(3, 2*dpq3, 0)`` hold,
-where ``dpqk = |p2,k - 2*p1,k + p0,k| + |q2,k - 2*q1,k + q0,k|``. On a CTU
-boundary (``lenP`` = 1), ``p1`` stands in for ``p2`` and ``p3`` in these
-terms. Otherwise, and always when ``lenQ`` is 1, the normal filter is used.
+In 4:2:0 a chroma segment is decided in two halves, lines 0 and 1 and lines
+2 and 3. When ``lenQ`` is 3, a half takes the large filter if, with its two
+lines ``a`` and ``b``, ``d = dpqa + dpqb < beta``, ``dSam(a, 2*dpqa, 0)`` and
+``dSam(b, 2*dpqb, 0)`` hold, where ``dpqk = |p2,k - 2*p1,k + p0,k| +
+|q2,k - 2*q1,k + q0,k|``. On a CTU boundary (``lenP`` = 1), ``p1`` stands in
+for ``p2`` and ``p3`` in these terms. Otherwise, and always when ``lenQ`` is
+1, the half takes the normal filter.
 
 .. code-block:: text
 

@@ -103,26 +103,26 @@ whole unit).
 Header beat 0
 ~~~~~~~~~~~~~
 
-=======  =========================  ===========================================
-Bits     Field                      Meaning
-=======  =========================  ===========================================
-7:0      ``ctu_x``                  CTU column
-15:8     ``ctu_y``                  CTU row
-16       ``end_of_row``             Last CTU of its CTU row
-17       ``end_of_picture``         Last CTU of the picture
-18       ``deblock_disable``        Edges whose Q side lies in this CTU are not filtered
-23:19    ``luma_beta_offset_div2``  Two's complement, -12 to 12
-28:24    ``luma_tc_offset_div2``    Two's complement, -12 to 12
+=======  ===========================  ===========================================
+Bits     Field                        Meaning
+=======  ===========================  ===========================================
+7:0      ``ctu_x``                    CTU column
+15:8     ``ctu_y``                    CTU row
+16       ``end_of_row``               Last CTU of its CTU row
+17       ``end_of_picture``           Last CTU of the picture
+18       ``deblock_disable``          Edges whose Q side lies in this CTU are not filtered
+23:19    ``luma_beta_offset_div2``    Two's complement, -12 to 12
+28:24    ``luma_tc_offset_div2``      Two's complement, -12 to 12
 33:29    ``cb_beta_offset_div2``
 38:34    ``cb_tc_offset_div2``
 43:39    ``cr_beta_offset_div2``
 48:44    ``cr_tc_offset_div2``
-49       ``sao_across_left``        SAO may use samples across the left CTU edge
-50       ``sao_across_above_left``  SAO may use samples of the above-left CTU
-51       ``sao_across_above``       SAO may use samples across the top CTU edge
-52       ``sao_across_above_right`` SAO may use samples of the above-right CTU
-127:53   reserved                   Zero
-=======  =========================  ===========================================
+49       ``sao_across_left``          SAO may use samples across the left CTU edge
+50       ``sao_across_above_left``    SAO may use samples of the above-left CTU
+51       ``sao_across_above``         SAO may use samples across the top CTU edge
+52       ``sao_across_above_right``   SAO may use samples of the above-right CTU
+127:53   reserved                     Zero
+=======  ===========================  ===========================================
 
 The four ``sao_across`` flags describe the boundary between this CTU and an
 earlier neighbour, and hold in both directions. A sample in this CTU and its
@@ -181,7 +181,7 @@ Bits       Field                Meaning
 20         ``sb_edge_left``     The left side is an inner 8x8 prediction subblock edge
 21         ``sb_edge_top``      The top side is an inner 8x8 prediction subblock edge
 22         ``sb_cu``            The coding unit is predicted in 8x8 subblocks (affine or SbTMVP)
-23         ``sb_near_left``     The inner subblock edge on the left side lies 8 samples from a coding unit edge
+23         ``sb_near_left``     The inner subblock edge on the left side lies 8 samples from a coding unit or transform block edge
 24         ``sb_near_top``      The same for the top side
 27:25      ``tb_w_log2``        Log2 of the luma transform block width, 2 to 6
 30:28      ``tb_h_log2``        Log2 of the luma transform block height, 2 to 6
