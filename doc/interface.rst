@@ -333,9 +333,12 @@ reset state, and discards the picture in flight. While the core is in reset,
 ``rec_ready``, ``cdat_ready`` and ``flt_valid`` are 0, so no transfer
 completes, and no APB access completes. After the reset, ``ENABLE`` is 0, so
 the streams stay stalled until you set it, and the next coding beat must be
-the first header of a new picture. An APB access that is in flight when the
-core reset comes, or that starts while it lasts, ends with ``pslverr`` = 1
-after the core leaves reset and has no effect.
+the first header of a new picture. An APB access that starts while the core is in reset ends with ``pslverr`` =
+1 after the core leaves reset, and has no effect. An access already in flight
+when the core reset comes ends the same way, unless the core had answered it
+before the reset took effect. It then completes normally, at the latest two
+``pclk`` cycles into the reset, and its write was performed before the
+registers were reset.
 
 An APB reset (``presetn``) returns the APB side of the block to its reset
 state and leaves CTU processing and every register unchanged. An access in

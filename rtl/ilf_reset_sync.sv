@@ -6,4 +6,16 @@ module ilf_reset_sync (
   output logic reset_out
 );
 
+  logic meta;
+  logic held;
+
+  // Synchronize both edges
+  always_ff @(posedge clk) begin
+    meta <= reset_n_in;
+    held <= meta;
+  end
+
+  // Bypass in test mode
+  assign reset_out = test_mode ? ~reset_n_in : ~held;
+
 endmodule

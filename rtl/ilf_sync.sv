@@ -8,4 +8,16 @@ module ilf_sync #(
   output logic [WIDTH-1:0] q
 );
 
+  logic [WIDTH-1:0] stage [STAGES];
+
+  // Shift through the stages
+  always_ff @(posedge clk) begin
+    stage[0] <= d;
+    for (int i = 1; i < STAGES; i++) begin
+      stage[i] <= stage[i-1];
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
 endmodule
