@@ -35,7 +35,7 @@ signoff_step() {
 step unit make unit
 step signoff-function signoff_step function --only "${CI_SIGNOFF_CHECKS:-lock,design,bench}"
 step flow make ci-flow
-step signoff-early signoff_step early --early build/place/keelson_ilf_placed.def
+step signoff-early signoff_step early --early build/place/keelson_ilf.def
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -1,0 +1,101 @@
+# Keelson-ILF build
+
+include tools/tools.mk
+
+TOP := keelson_ilf
+FLOW_SDC := constraints/keelson_ilf_func.sdc
+
+# RTL in the order of design.json, else the package first
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/ilf_pkg.sv $(filter-out rtl/ilf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+# Luma lines filtered per cycle; a setting other than the RTL's default builds in folders of its own
+LUMA_LINES ?=
+TOP_PARAMETERS := $(if $(LUMA_LINES),LUMA_LINES=$(LUMA_LINES))
+VARIANT := $(if $(LUMA_LINES),_luma$(LUMA_LINES))
+
+SYNTH_DIR := build/synth$(VARIANT)
+FLOORPLAN_DIR := build/floorplan$(VARIANT)
+PLACE_DIR := build/place$(VARIANT)
+CHECK_DIR := build/check_floorplan$(VARIANT)
+EQUIV_DIR := build/equiv$(VARIANT)
+
+# Key each stage by the content of its inputs and of the stage before, so that dates play no part
+content_key = $(shell (cat $(1) /dev/null; echo '$(2)') | sha256sum | cut -c1-16)
+SYNTH_KEY := $(call content_key,$(RTL_FILES) tools/synth.tcl flow/config.tcl $(FLOW_SDC),$(TOP) $(TOP_PARAMETERS) $(SYNTHESIS_VERSION))
+FLOORPLAN_INPUTS := flow/config.tcl flow/setup.tcl flow/checks.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl $(FLOW_SDC)
+FLOORPLAN_KEY := $(call content_key,$(FLOORPLAN_INPUTS),$(SYNTH_KEY) $(LAYOUT_VERSION))
+PLACE_KEY := $(call content_key,flow/place.tcl flow/scan_stitch.tcl,$(FLOORPLAN_KEY))
+CHECK_KEY := $(call content_key,scripts/check_floorplan.tcl,$(PLACE_KEY))
+EQUIV_KEY := $(call content_key,$(EQUIVALENCE_INPUTS) $(RTL_FILES),$(PLACE_KEY) $(EQUIVALENCE_VERSION))
+
+SYNTH_DONE := $(SYNTH_DIR)/done.$(SYNTH_KEY)
+FLOORPLAN_DONE := $(FLOORPLAN_DIR)/done.$(FLOORPLAN_KEY)
+PLACE_DONE := $(PLACE_DIR)/done.$(PLACE_KEY)
+CHECK_DONE := $(CHECK_DIR)/done.$(CHECK_KEY)
+EQUIV_DONE := $(EQUIV_DIR)/done.$(EQUIV_KEY)
+
+# Run a stage: fresh folder, log, elapsed time, and the log's end on failure
+define run_stage
+	@echo "$(1): started"
+	@rm -rf $(2) && mkdir -p $(2)
+	@start=$$(date +%s); \
+	if $(3) > $(2)/$(1).log 2>&1; then \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s, log $(2)/$(1).log"; \
+	else \
+	    tail -40 $(2)/$(1).log; echo "$(1): FAILED after $$(( $$(date +%s) - start )) s, log $(2)/$(1).log"; exit 1; \
+	fi
+endef
+
+.PHONY: synth floorplan place check-floorplan equiv ci-flow picture ci unit
+
+synth: $(SYNTH_DONE)
+floorplan: $(FLOORPLAN_DONE)
+place: $(PLACE_DONE)
+check-floorplan: $(CHECK_DONE)
+equiv: $(EQUIV_DONE)
+ci-flow: synth place check-floorplan equiv
+
+$(SYNTH_DONE):
+	$(call run_stage,synth,$(SYNTH_DIR),env TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" FLOW_SDC=$(FLOW_SDC) TOP_PARAMETERS="$(TOP_PARAMETERS)" $(SYNTHESIZE))
+	@cat $(SYNTH_DIR)/summary.txt
+	@touch $@
+
+$(FLOORPLAN_DONE): | $(SYNTH_DONE)
+	$(call run_stage,floorplan,$(FLOORPLAN_DIR),env TOP=$(TOP) STAGE_DIR=$(FLOORPLAN_DIR) FLOW_SDC=$(FLOW_SDC) NETLIST=$(SYNTH_DIR)/$(TOP).v $(LAYOUT_RUN) flow/floorplan.tcl)
+	@grep "^floorplan: \|^macros: south\|^scan: " $(FLOORPLAN_DIR)/floorplan.log
+	@touch $@
+
+$(PLACE_DONE): | $(FLOORPLAN_DONE)
+	$(call run_stage,place,$(PLACE_DIR),env TOP=$(TOP) STAGE_DIR=$(PLACE_DIR) FLOW_SDC=$(FLOW_SDC) FLOORPLAN_DB=$(FLOORPLAN_DIR)/$(TOP).odb $(LAYOUT_RUN) flow/place.tcl)
+	@cat $(PLACE_DIR)/place.txt
+	@grep -A12 "Final congestion report" $(PLACE_DIR)/place.log | grep "^Layer\|^Total" | sed 's/^/global route: /'
+	@grep "GRT-9011" $(PLACE_DIR)/place.log | tail -1 | sed 's/^/global route: /'
+	@touch $@
+
+$(CHECK_DONE): | $(PLACE_DONE)
+	$(call run_stage,check_floorplan,$(CHECK_DIR),env TOP=$(TOP) PLACED_DB=$(PLACE_DIR)/$(TOP).odb FLOORPLAN_RECORD=$(FLOORPLAN_DIR)/floorplan.txt $(LAYOUT_RUN) scripts/check_floorplan.tcl)
+	@grep "^check\|^PASS\|^FAIL" $(CHECK_DIR)/check_floorplan.log
+	@touch $@
+
+$(EQUIV_DONE): | $(PLACE_DONE)
+	$(call run_stage,equiv,$(EQUIV_DIR),env TOP=$(TOP) EQUIV_DIR=$(EQUIV_DIR) RTL_FILES="$(RTL_FILES)" TOP_PARAMETERS="$(TOP_PARAMETERS)" NETLIST=$(PLACE_DIR)/$(TOP).v SYNTH_DIR=$(SYNTH_DIR) $(PROVE_EQUIVALENCE))
+	@tail -3 $(EQUIV_DIR)/equiv.log
+	@touch $@
+
+# Picture of the placed design, drawn by OpenROAD from the DEF
+picture: | $(PLACE_DONE)
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DIR)/$(TOP).def PICTURE=$(PLACE_DIR)/$(TOP).png openroad -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+	@echo "picture: $(PLACE_DIR)/$(TOP).png"
+
+# Landing checks: unit benches, sign-off's function checks, the flow through placement with its checks and
+# equivalence, and sign-off's early check of the placed design
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+ci:
+	scripts/ci.sh
+
+# Unit benches of the RTL units and the model
+unit:
+	scripts/unit_benches.sh
