@@ -35,4 +35,266 @@ module keelson_ilf #(
   output logic [15:0]  scan_out
 );
 
+  logic         rst;
+  logic         preset;
+
+  // registers
+  logic         req_valid;
+  logic         req_write;
+  logic [11:0]  req_addr;
+  logic [31:0]  req_wdata;
+  logic [31:0]  rsp_rdata;
+  logic         rsp_err;
+  logic         irq_level;
+  logic         enable;
+  logic [12:0]  pic_width;
+  logic [12:0]  pic_height;
+  logic [4:0]   cb_qp_offset;
+  logic [4:0]   cr_qp_offset;
+  logic [447:0] cb_qp_table;
+  logic [447:0] cr_qp_table;
+  logic [1:0]   vb_count_x;
+  logic [1:0]   vb_count_y;
+  logic [38:0]  vb_x;
+  logic [38:0]  vb_y;
+
+  // status
+  logic         busy;
+  logic         picture_start;
+  logic         first_ctu_done;
+  logic         picture_done;
+  logic         ctu_done;
+  logic         header_mismatch;
+
+  // streams inside the core
+  logic         rec_open;
+  logic         cdat_open;
+  logic         core_rec_ready;
+  logic         core_cdat_ready;
+  logic         core_flt_valid;
+  logic         hdr_valid;
+  logic         hdr_ready;
+  logic [255:0] hdr_data;
+  logic         attr_valid;
+  logic         attr_ready;
+  logic [63:0]  attr_data;
+
+  // scheduler to buffer
+  ilf_buf_pkg::unit_t unit;
+  logic         start_input;
+  logic         start_copy;
+  logic         copy_outward;
+  logic         start_above;
+  logic         above_store;
+  logic         start_pass;
+  logic         start_sao;
+  logic         sao_ctu_end;
+  logic         sao_picture_end;
+  logic         sao_picture_first;
+  logic         input_busy;
+  logic         copy_busy;
+  logic         above_busy;
+  logic         pass_busy;
+  logic         sao_busy;
+  logic [255:0] header;
+  logic [255:0] previous_header;
+  logic [96:0]  above_params;
+  logic [96:0]  above_left_params;
+  logic         sao_above_ce;
+  logic         sao_above_we;
+  logic [5:0]   sao_above_addr;
+  logic [255:0] sao_above_wdata;
+  logic [255:0] sao_above_rdata;
+
+  // Synchronize the resets
+  ilf_reset_sync core_reset (
+    .clk        (clk),
+    .reset_n_in (rst_n),
+    .test_mode  (test_mode),
+    .reset_out  (rst)
+  );
+
+  ilf_reset_sync apb_reset (
+    .clk        (pclk),
+    .reset_n_in (presetn),
+    .test_mode  (test_mode),
+    .reset_out  (preset)
+  );
+
+  ilf_apb_bridge bridge (
+    .pclk           (pclk),
+    .preset         (preset),
+    .psel           (psel),
+    .penable        (penable),
+    .pwrite         (pwrite),
+    .paddr          (paddr),
+    .pwdata         (pwdata),
+    .prdata         (prdata),
+    .pready         (pready),
+    .pslverr        (pslverr),
+    .irq            (irq),
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .core_req_valid (req_valid),
+    .core_req_write (req_write),
+    .core_req_addr  (req_addr),
+    .core_req_wdata (req_wdata),
+    .core_rsp_rdata (rsp_rdata),
+    .core_rsp_err   (rsp_err),
+    .core_irq       (irq_level)
+  );
+
+  ilf_registers registers (
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .req_valid       (req_valid),
+    .req_write       (req_write),
+    .req_addr        (req_addr),
+    .req_wdata       (req_wdata),
+    .rsp_rdata       (rsp_rdata),
+    .rsp_err         (rsp_err),
+    .enable          (enable),
+    .pic_width       (pic_width),
+    .pic_height      (pic_height),
+    .cb_qp_offset    (cb_qp_offset),
+    .cr_qp_offset    (cr_qp_offset),
+    .cb_qp_table     (cb_qp_table),
+    .cr_qp_table     (cr_qp_table),
+    .vb_count_x      (vb_count_x),
+    .vb_count_y      (vb_count_y),
+    .vb_x            (vb_x),
+    .vb_y            (vb_y),
+    .busy            (busy),
+    .picture_start   (first_ctu_done),
+    .picture_done    (picture_done),
+    .ctu_done        (ctu_done),
+    .header_mismatch (header_mismatch),
+    .irq_level       (irq_level)
+  );
+
+  // Accept no beat while disabled or in reset
+  assign rec_open = enable & ~rst;
+  assign cdat_open = enable & ~rst;
+  assign rec_ready = core_rec_ready & rec_open;
+  assign cdat_ready = core_cdat_ready & cdat_open;
+  assign flt_valid = core_flt_valid & ~rst;
+
+  ilf_boundary_strength boundary_strength (
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .cdat_valid      (cdat_valid & cdat_open),
+    .cdat_ready      (core_cdat_ready),
+    .cdat_data       (cdat_data),
+    .pic_width       (pic_width),
+    .pic_height      (pic_height),
+    .hdr_valid       (hdr_valid),
+    .hdr_ready       (hdr_ready),
+    .hdr_data        (hdr_data),
+    .attr_valid      (attr_valid),
+    .attr_ready      (attr_ready),
+    .attr_data       (attr_data),
+    .picture_start   (picture_start),
+    .header_mismatch (header_mismatch)
+  );
+
+  ilf_edge_scheduler scheduler (
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .pic_width         (pic_width),
+    .pic_height        (pic_height),
+    .hdr_valid         (hdr_valid),
+    .hdr_ready         (hdr_ready),
+    .hdr_data          (hdr_data),
+    .unit              (unit),
+    .start_input       (start_input),
+    .start_copy        (start_copy),
+    .copy_outward      (copy_outward),
+    .start_above       (start_above),
+    .above_store       (above_store),
+    .start_pass        (start_pass),
+    .start_sao         (start_sao),
+    .sao_ctu_end       (sao_ctu_end),
+    .sao_picture_end   (sao_picture_end),
+    .sao_picture_first (sao_picture_first),
+    .input_busy        (input_busy),
+    .copy_busy         (copy_busy),
+    .above_busy        (above_busy),
+    .pass_busy         (pass_busy),
+    .sao_busy          (sao_busy),
+    .header            (header),
+    .previous_header   (previous_header),
+    .above_params      (above_params),
+    .above_left_params (above_left_params),
+    .sao_above_ce      (sao_above_ce),
+    .sao_above_we      (sao_above_we),
+    .sao_above_addr    (sao_above_addr),
+    .sao_above_wdata   (sao_above_wdata),
+    .sao_above_rdata   (sao_above_rdata),
+    .picture_start     (picture_start),
+    .picture_done      (picture_done),
+    .busy              (busy)
+  );
+
+  ilf_ctu_buffer #(
+    .LUMA_LINES (LUMA_LINES)
+  ) buffer (
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .rec_valid         (rec_valid & rec_open),
+    .rec_ready         (core_rec_ready),
+    .rec_data          (rec_data),
+    .attr_valid        (attr_valid),
+    .attr_ready        (attr_ready),
+    .attr_data         (attr_data),
+    .flt_valid         (core_flt_valid),
+    .flt_ready         (flt_ready),
+    .flt_data          (flt_data),
+    .unit              (unit),
+    .start_input       (start_input),
+    .start_copy        (start_copy),
+    .copy_outward      (copy_outward),
+    .start_above       (start_above),
+    .above_store       (above_store),
+    .start_pass        (start_pass),
+    .start_sao         (start_sao),
+    .sao_ctu_end       (sao_ctu_end),
+    .sao_picture_end   (sao_picture_end),
+    .sao_picture_first (sao_picture_first),
+    .input_busy        (input_busy),
+    .copy_busy         (copy_busy),
+    .above_busy        (above_busy),
+    .pass_busy         (pass_busy),
+    .sao_busy          (sao_busy),
+    .ctu_done          (ctu_done),
+    .picture_done      (picture_done),
+    .first_ctu_done    (first_ctu_done),
+    .header            (header),
+    .previous_header   (previous_header),
+    .above_params      (above_params),
+    .above_left_params (above_left_params),
+    .sao_above_ce      (sao_above_ce),
+    .sao_above_we      (sao_above_we),
+    .sao_above_addr    (sao_above_addr),
+    .sao_above_wdata   (sao_above_wdata),
+    .sao_above_rdata   (sao_above_rdata),
+    .pic_width         (pic_width),
+    .pic_height        (pic_height),
+    .cb_qp_offset      (cb_qp_offset),
+    .cr_qp_offset      (cr_qp_offset),
+    .cb_qp_table       (cb_qp_table),
+    .cr_qp_table       (cr_qp_table),
+    .vb_count_x        (vb_count_x),
+    .vb_count_y        (vb_count_y),
+    .vb_x              (vb_x),
+    .vb_y              (vb_y)
+  );
+
+  // Scan chains are joined during layout
+  assign scan_out = 16'd0;
+
 endmodule
