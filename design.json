@@ -60,6 +60,7 @@
     "top": "keelson_ilf_tb",
     "files": [
       "model/ilf_model_pkg.sv",
+      "tb/ilf_tb_pkg.sv",
       "tb/keelson_ilf_tb.sv"
     ],
     "inc": [],
