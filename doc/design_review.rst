@@ -11,8 +11,8 @@ S1 to S5. A later change of the architecture is reviewed in the same way.
 
 A fault is high when it gives wrong output or a hazard in normal operation,
 or makes a target unreachable. It is medium when it needs a rarer setting or
-coding to show, or puts a target at risk. Run names are those of the top-level
-testbench.
+coding to show, or puts a target at risk. Run names such as ``sao`` are those
+of the top-level testbench, and run numbers are those of the run records.
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +32,11 @@ testbench.
      - A five-cycle depth, with the window and transpose mux before the
        capture register and the merge in the second filter stage. Tile pairs
        are read together in the horizontal pass, reads fall on even cycles and
-       writes on odd ones. A tile is now written in ``t + 7``.
-     - The eight-cycle assertion in the RTL, active in every run, the
-       workload run included
+       writes on odd ones. A tile is now written in ``t + 7``, as built for
+       every cell of every pass.
+     - The write-back assertion in the RTL, which checks that every tile a
+       pass reads is written back seven cycles later, active in every run.
+       None of the eleven runs of run 004 fired it
    * - R2
      - SAO edge offset on row 56 of unit (0,0). Row 57 is final only after
        the edge at row 64, so row 56 is corrected during unit (0,1) and needs
@@ -42,18 +44,23 @@ testbench.
        column further, since column 55 waits for column 56 and needs column
        54.
      - High
-     - Margins of 9 luma rows and 10 luma columns (5 and 6 in chroma), packed
-       32 samples to a word, 504 of the 512 words in use. The output regions
-       are shifted by 9 columns and 8 rows, with padded beats only at the
-       picture's left and right edges.
+     - Margins of 9 luma rows and 10 luma columns (5 and 6 in chroma). The
+       plan packed them 32 samples to a word. As built they are kept as
+       whole tiles in one unit workspace with two column stores and two row
+       stores, 506 of the 512 words. The output regions are shifted by 9
+       columns and 8 rows, with padded beats only at the picture's left and
+       right edges.
      - ``sao``, ``random`` (seeds 1 and 2)
    * - R3
      - A picture two CTUs wide. CTU (0,1) wrote its bottom rows into
        above-row word 0 before CTU (1,1) had finished the last columns of CTU
        (0,0) with the old contents. ``sao_above`` entry 0 failed the same way.
      - High
-     - Each CTU reads its own word and then overwrites it, and ``sao_above``
-       is written one CTU late. The word alignment was corrected again by S3.
+     - Each above-row word is rewritten only after every unit of the CTU row
+       that needs its old contents has read it. A top unit also reads the
+       first word of the next CTU column, which that CTU rewrites in its unit
+       (0,1). ``sao_above`` is written one CTU late. The word alignment was
+       corrected again by S3.
      - ``wide``
    * - R4
      - CTU (cx, cy) in a slice with beta offset +6, and CTU (cx + 1, cy)
@@ -92,8 +99,9 @@ testbench.
        tiles of one group.
      - Medium
      - ``LUMA_LINES`` is 4 or 8.
-     - The first synthesis at ``LUMA_LINES`` = 4 and 8, recorded in the run
-       records with the cell counts that decide the setting
+     - Runs 001 and 002, the first synthesis at ``LUMA_LINES`` = 4 and 8,
+       with 86,189 and 112,779 cells. The setting of 8 is over the
+       100,000-cell ceiling, so ``LUMA_LINES`` is 4
    * - R8
      - The SRAMs need 50 ps of hold on every input. A clock offset that
        covers it alone is about 32 ps at FF, which grows to 55 to 70 ps at
@@ -111,11 +119,14 @@ testbench.
        pass fills both ports for 288 cycles, so input and SAO starve unless
        they stall, and a stall inside a window broke the eight-cycle rule.
      - Medium
-     - A fixed slot schedule with slots kept for input and SAO. A window
-       starts only when all its slots are free and its tiles have no write in
-       flight. The specification keeps the port table for each unit.
-     - ``workload`` (``FIGURE ctu_cycles`` at 4,000 or fewer), ``random``
-       (seeds 1 and 2, random stalls on all three streams)
+     - A fixed slot schedule with slots kept for input and SAO, which is not
+       implemented. As built the engines run in phases, and each pass has
+       both ports to itself, so no window stalls. Only the next unit's input
+       overlaps the SAO. The specification keeps the phase table for each
+       unit. The period target is missed, and the finding is open.
+     - ``workload``, which gave ``FIGURE ctu_cycles`` 8,823 against 4,000 in
+       run 004, and ``random`` (seeds 1 and 2, random stalls on all three
+       streams), which pass
    * - S1
      - A reset of the APB domain alone. During the reset the request toggle
        follows the synchronized acknowledge, which lags the core's by the
@@ -147,7 +158,8 @@ testbench.
      - A CTU's word holds the 128 luma (64 chroma) columns that its
        horizontal pass covers, from 8 luma (4 chroma) columns left of the
        CTU. The two deblocked columns left of the word that SAO of the
-       deferred rows needs are carried in registers from the previous CTU.
+       deferred rows needs come from the previous CTU through the column
+       store of unit row 0.
      - ``wide``
    * - S4
      - An asynchronous reset assertion could change the stream handshakes of
