@@ -89,6 +89,13 @@ package ilf_tb_pkg;
     return result;
   endfunction
 
+  function automatic int count_set(bit flags[]);
+    int count = 0;
+    foreach (flags[i])
+      count += flags[i];
+    return count;
+  endfunction
+
   function automatic int clip_sample(int value);
     if (value < 0)
       return 0;
@@ -117,8 +124,8 @@ package ilf_tb_pkg;
     endfunction
 
     function int range(int low, int high);
-      longint unsigned span;
-      span = longint'(high - low + 1);
+      int width = high - low + 1;
+      longint unsigned span = 64'(width);
       return low + int'(next() % span);
     endfunction
 
@@ -357,6 +364,8 @@ package ilf_tb_pkg;
                sample_beats.size(), coding_beats.size(), output_beats.size());
       $display("[%s] deblocking changed %0d luma and %0d chroma samples, SAO changed %0d samples, model overlap count 0",
                name, changed_luma, changed_chroma, sao_changed);
+      $display("[%s] %0d slices, %0d of them not filtered across their edges, %0d with deblocking disabled; %0d dual-tree CTUs",
+               name, slice_cut.size(), count_set(slice_cut), count_set(slice_disable), count_set(ctu_dual_tree));
       return 1;
     endfunction
 
@@ -921,15 +930,15 @@ package ilf_tb_pkg;
       for (int y = y0; y < y0 + CTU_SPAN / scale && y < height / scale; y += 2) begin
         for (int x = x0; x < x0 + CTU_SPAN / scale && x < width / scale; x += 2) begin
           if (plane == PLANE_LUMA)
-            sum = sum + model.y_in[y * stride + x];
+            sum = sum + longint'(model.y_in[y * stride + x]);
           else if (plane == PLANE_CB)
-            sum = sum + model.cb_in[y * stride + x];
+            sum = sum + longint'(model.cb_in[y * stride + x]);
           else
-            sum = sum + model.cr_in[y * stride + x];
+            sum = sum + longint'(model.cr_in[y * stride + x]);
           count++;
         end
       end
-      return int'(sum / count);
+      return int'(sum / longint'(count));
     endfunction
 
     // Draw the SAO parameters of one component of one CTU

@@ -401,7 +401,7 @@ module keelson_ilf_tb;
     penable <= 0;
     pwrite <= write;
     paddr <= address;
-    pwdata <= write ? data : apb_random.next();
+    pwdata <= write ? data : 32'(apb_random.next());
     @(posedge pclk);
     penable <= 1;
     forever begin
@@ -596,6 +596,7 @@ module keelson_ilf_tb;
   task automatic test_workload();
     tb_picture picture = test_picture("workload", 0, seed);
     longint total;
+    longint intervals;
     build_or_fail(picture);
     configure(picture);
     start_picture(picture);
@@ -606,8 +607,9 @@ module keelson_ilf_tb;
     end
     for (int i = 1; i < ctu_done_cycle.size(); i++)
       $display("CTU %0d took %0d cycles", i, ctu_done_cycle[i] - ctu_done_cycle[i - 1]);
-    total = ctu_done_cycle[ctu_done_cycle.size() - 1] - ctu_done_cycle[0];
-    $display("FIGURE ctu_cycles %0d", (total + (ctu_done_cycle.size() - 1) / 2) / (ctu_done_cycle.size() - 1));
+    intervals = longint'(ctu_done_cycle.size()) - 1;
+    total = ctu_done_cycle[intervals] - ctu_done_cycle[0];
+    $display("FIGURE ctu_cycles %0d", (total + intervals / 2) / intervals);
     check_after_pictures("workload", 1, picture.ctu_count);
   endtask
 
@@ -969,7 +971,7 @@ module keelson_ilf_tb;
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
     repeat (2500) @(posedge clk);
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
-    if (flt_received != beats || rec_accepted != picture.sample_beats.size())
+    if (flt_received != beats || rec_accepted != longint'(picture.sample_beats.size()))
       fail("stream traffic during the idle window");
   endtask
 
