@@ -179,3 +179,79 @@ of the top-level testbench, and run numbers are those of the run records.
        their counts follow the configured size ("Keelson-ILF interface",
        sections Sample input and Coding input).
      - ``edges``
+
+Review of the design as built
+-----------------------------
+
+The RTL departs from the corrected plan in six ways: one unit workspace
+instead of two unit slots, engines that run in phases instead of the slot
+schedule, margins kept as whole tiles, above-row words aligned to the
+horizontal pass, a four-phase APB crossing, and reset synchronizers for both
+edges. These were reviewed against the requirements, the specification and the
+interface in the same way. The sizes of the address map, the above-row word
+alignment, the margin moves and the port counts of the throughput estimate
+were recomputed and agree with the specification. The working-buffer and
+above-row hazards were also exercised by the ``random`` run at seeds 3 to 60,
+which cover widths of 136 to 320 and heights of 64 to 192 with partial units
+at the right and bottom edges, and with ``sao``, ``slices``, ``wide``,
+``edges``, ``core_reset`` and ``apb_reset`` at seeds 1 to 12. All of those
+runs pass. The faults that a case showed are B1 and B2, both in the APB
+crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A read of ``ID`` that the core has answered, and a core reset 0 to
+       30 ``clk`` cycles after the answer. The interface says that the
+       access then completes normally, at the latest two ``pclk`` cycles
+       into the reset. The reset clears the held response and the
+       acknowledge while the request is still high. At delays of 5 to 24
+       cycles the access completed 12.8 to 31.8 ns after ``rst_n`` fell with
+       ``pslverr`` = 1 and ``prdata`` = 0. At 0 to 4 cycles it completed
+       after the release, also with ``pslverr`` = 1. Only delays of 25 to 30
+       cycles gave the normal outcome. Because the response changes while
+       the ``pclk`` side may be sampling it, ``prdata`` and ``pslverr`` can
+       also be captured in mid-change. The ``core_reset`` run at a 3.3 ns
+       clock period fails on the same access, which completes during the
+       reset with ``pslverr`` = 1
+     - Medium
+     - Keep an answered access through the core reset. The response
+       registers take no reset, and a request that is refused after the
+       reset loads the error into them. The acknowledge is cleared by the
+       reset only while the synchronized request is low. The
+       ``core_reset`` run expects ``pslverr`` = 1 for its write in flight
+       whenever that write completes, and must then follow the interface
+     - Open. The directed test ``apb_core_reset_tb`` sweeps the delay and
+       fails today in 25 of its 31 cases
+   * - B2
+     - An APB reset with an access in flight, and a ``clk`` slower than
+       ``pclk``. The reset lowers the request before the core has answered.
+       The APB side sees the acknowledge low, starts the next access and
+       raises the request again while the first request is still passing
+       the core's synchronizer. With a 23 ns ``clk`` period, and again at
+       27 ns, the read of ``PIC_SIZE`` in the first cycle after the reset
+       returned the ``ID`` value of the abandoned read. With 30 ns, the
+       write of 3 to ``IRQ_ENABLE`` after the reset was lost, and the
+       register kept the abandoned write's 1. Both outcomes show that the
+       core performed the abandoned access once, and that the new access
+       completed with its answer without being performed. The run passes at
+       periods of 11, 15, 17, 20 and 40 ns. At the nominal 1 ns the core
+       answers within a few cycles, long before a reset of at least four
+       ``pclk`` cycles ends, so the fault needs the slower clock
+     - Medium
+     - Keep a raised request high through the APB reset until the
+       acknowledge is seen, so that the open handshake closes before the
+       next one starts. The interface gives no slowest ``clk`` for the
+       crossing, and it should state one. At a 27 ns period the
+       ``registers`` run also misses the interface's limit of four ``pclk``
+       cycles from ``IRQ_STATUS`` to ``irq``
+     - Open. The ``apb_reset`` run with ``+period_ns=23`` and with
+       ``+period_ns=30`` fails today. Neither setting is in the
+       testbench's list of runs

@@ -294,8 +294,8 @@ cleared when the last output beat of the picture has transferred, when
 ``ctu_x``, ``ctu_y``, ``end_of_row`` or ``end_of_picture`` differs from the
 position that the configured picture size gives. The block then goes on with
 the position that it computed. ``irq`` is high while any bit of
-``IRQ_STATUS`` with its enable set is 1, and follows it within four ``pclk``
-cycles.
+``IRQ_STATUS`` with its enable set is 1, and follows it within two ``clk``
+cycles and four ``pclk`` cycles.
 
 Positions of virtual boundaries are multiples of 8. SAO uses no neighbour on
 the other side of a virtual boundary, and deblocking learns of them through
