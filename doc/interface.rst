@@ -333,12 +333,13 @@ reset state, and discards the picture in flight. While the core is in reset,
 ``rec_ready``, ``cdat_ready`` and ``flt_valid`` are 0, so no transfer
 completes, and no APB access completes. After the reset, ``ENABLE`` is 0, so
 the streams stay stalled until you set it, and the next coding beat must be
-the first header of a new picture. An APB access that starts while the core is in reset ends with ``pslverr`` =
-1 after the core leaves reset, and has no effect. An access already in flight
+the first header of a new picture. An APB access that starts while the core
+is in reset ends with ``pslverr`` = 1 after the core leaves reset, and has no
+effect. An access already in flight
 when the core reset comes ends the same way, unless the core had answered it
-before the reset took effect. It then completes normally, at the latest two
-``pclk`` cycles into the reset, and its write was performed before the
-registers were reset.
+before the reset took effect. It then completes normally, within four
+``pclk`` cycles after the reset takes effect, and its write was performed
+before the registers were reset.
 
 An APB reset (``presetn``) returns the APB side of the block to its reset
 state and leaves CTU processing and every register unchanged. An access in
@@ -347,9 +348,14 @@ reset, the first access completes once the core has finished any access that
 was under way, so its ``pready`` may come a few cycles later than usual.
 ``irq`` is 0 during the APB reset and follows the registers again after it.
 
-The crossing uses a four-phase request and acknowledge pair whose levels
-reset to 0. The address, direction and write data are held in registers of
-the APB side without a reset, and stay unchanged while the request is high.
+The crossing uses a four-phase request and acknowledge pair. A request that
+is high when the APB reset comes stays high until the core acknowledges it or
+is itself in reset, so an abandoned handshake always closes before the next
+one opens. A core reset clears the acknowledge only once the request has
+fallen. The address, direction and write data are held in registers of the
+APB side without a reset, and stay unchanged while the request is high. The
+crossing has been simulated with ``clk`` periods from 0.7 ns to 40 ns against
+a 10 ns ``pclk``.
 
 Test
 ----

@@ -26,7 +26,10 @@ module ilf_apb_bridge (
 
   // APB side
   logic        req;
+  logic        abandoned;
   logic        ack_sync;
+  logic        core_reset_sync;
+  logic        release_req;
   logic        capture;
   logic        complete;
   logic        hold_clk;
@@ -45,24 +48,39 @@ module ilf_apb_bridge (
   logic [31:0] response_rdata;
   logic        response_err;
 
-  // Receive the acknowledge and the interrupt
-  ilf_sync #(.WIDTH(2)) u_sync_pclk (
+  // Receive the acknowledge, the core reset and the interrupt
+  ilf_sync #(.WIDTH(3)) u_sync_pclk (
     .clk (pclk),
-    .d   ({ack, core_irq}),
-    .q   ({ack_sync, irq_sync})
+    .d   ({ack, rst, core_irq}),
+    .q   ({ack_sync, core_reset_sync, irq_sync})
   );
 
   // Start an access once the previous handshake has closed
-  assign capture = psel & ~preset & ~req & ~ack_sync & ~pready;
-  assign complete = psel & penable & req & ack_sync;
+  assign capture = psel & ~preset & ~abandoned & ~req & ~ack_sync & ~pready;
+  assign complete = psel & penable & req & ack_sync & ~abandoned;
+
+  // Keep a request raised through the APB reset until the core acknowledges it
+  // The next request then starts only after this one has closed, or the core
+  // could take both as one. While the core is in reset the request falls at
+  // once, because the core refuses every request it sees across its reset.
+  // This also settles the unknown request of power-up.
+  assign release_req = ack_sync | core_reset_sync;
 
   always_ff @(posedge pclk) begin
-    if (preset) begin
-      req <= 1'b0;
+    if (preset || abandoned) begin
+      req <= req & ~release_req;
     end else if (capture) begin
       req <= 1'b1;
     end else if (complete) begin
       req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!req) begin
+      abandoned <= 1'b0;
+    end else if (preset) begin
+      abandoned <= 1'b1;
     end
   end
 
@@ -116,11 +134,14 @@ module ilf_apb_bridge (
   );
 
   // Answer each request once
-  assign perform = req_sync & ~ack;
+  // The core reset clears the acknowledge only once the request has fallen,
+  // so that a request answered just before the reset still closes and its
+  // response stays put while the APB side samples it.
+  assign perform = req_sync & ~ack & ~rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ack <= 1'b0;
+      ack <= ack & req_sync;
     end else begin
       ack <= req_sync;
     end
@@ -141,18 +162,19 @@ module ilf_apb_bridge (
   assign core_req_wdata = hold_wdata;
 
   // Capture the response
-  // A core reset sets the response to an error, and a request refused after
-  // the reset leaves it so.
+  // These registers take no reset, so that a core reset does not change a
+  // response that the APB side has yet to sample. A refused stale request
+  // loads the error instead.
   ilf_clock_gate u_gate_response (
     .clk         (clk),
-    .enable      (core_req_valid),
-    .reset       (rst),
+    .enable      (perform),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (rst) begin
+    if (stale) begin
       response_rdata <= 32'd0;
       response_err <= 1'b1;
     end else begin

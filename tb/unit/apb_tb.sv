@@ -68,6 +68,7 @@ module apb_tb;
   int accesses = 0;
   int writes_performed = 0;
   realtime core_reset_time = 0.0;
+  realtime slowest_answered = 0.0;
   int core_reset_errors = 0;
   int abandoned_performed = 0;
   logic [11:0] last_write_addr;
@@ -470,46 +471,130 @@ module apb_tb;
     rst_n = 1'b1;
   endtask
 
-  // Check that no access completes in reset beyond the synchronizer delay
+  // Check that no access completes in reset beyond the return of an earlier answer
+  // An answer given just before the reset takes effect reaches pready through
+  // the two synchronizer stages and the pready register, four pclk edges at most.
   always @(posedge pclk) begin
     if (pready && rst) begin
-      check($realtime - core_reset_time < 3.0 * pclk_half * 2.0 + 3.0 * clk_half * 2.0,
+      check($realtime - core_reset_time <= 4.0 * pclk_half * 2.0 + 3.0 * clk_half * 2.0,
             "an access completed while the core was in reset");
     end
   end
 
-  // Core reset at an offset into the access phase of a write
-  task automatic core_reset_in_flight(input realtime offset, input bit must_fail);
+  // Core reset at an offset into the access phase of a write, or from its setup phase
+  // The access must complete normally if the core answered it before the reset took
+  // effect, and otherwise end with pslverr and no write.
+  task automatic core_reset_in_flight(input realtime offset, input bit at_setup);
     logic [31:0] data;
     logic error;
     realtime seen;
-    int writes_at_release;
+    realtime answer_time;
+    realtime effect_time;
+    int writes_before;
+    bit answered;
+    writes_before = writes_performed;
     fork
       begin
         apb(1'b1, VB_X0 + 12'h4, 32'h0000_0456, data, error);
         seen = $realtime;
       end
       begin
-        @(posedge pclk iff penable);
-        #(offset);
+        if (at_setup) begin
+          @(posedge psel);
+        end else begin
+          @(posedge pclk iff penable);
+          #(offset);
+        end
         core_reset_pulse();
-        wait (!rst);
-        writes_at_release = writes_performed;
+      end
+      begin
+        @(posedge u_bridge.ack);
+        answer_time = $realtime;
+      end
+      begin
+        @(posedge rst);
+        effect_time = $realtime;
       end
     join
     wait (!rst);
     repeat (4) @(posedge pclk);
-    check(writes_performed == writes_at_release, "a write was performed after the core reset");
+    answered = answer_time <= effect_time;
     if (error) begin
       core_reset_errors++;
     end
-    if (must_fail) begin
-      check(error == 1'b1, "access in flight during a core reset ended without pslverr");
-    end else if (error == 1'b0) begin
-      check(core_reset_time > seen - 4.0 * pclk_half - 6.0 * clk_half,
-            $sformatf("access ended without pslverr although the core reset came %0.1f ns before pready", seen - core_reset_time));
+    if (at_setup) begin
+      check(!answered, "the core answered an access whose reset began in its setup phase");
+    end
+    if (answered) begin
+      check(error == 1'b0, "access answered before the core reset ended with pslverr");
+      check(writes_performed == writes_before + 1, "access answered before the core reset not written once");
+      check(seen - effect_time <= 8.0 * pclk_half + 2.0 * pclk_half,
+            $sformatf("answered access completed %0.1f ns into the core reset", seen - effect_time));
+    end else begin
+      check(error == 1'b1, "access not answered before the core reset ended without pslverr");
+      check(writes_performed == writes_before, "access not answered before the core reset was written");
     end
     reset_expected();
+  endtask
+
+  // Core reset a given number of clk cycles after the core answers a read, then a write
+  task automatic core_reset_after_answer(input int delay);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic error;
+    realtime effect_time;
+    realtime done_time;
+    int writes_before;
+    value = $urandom() & field_mask(PIC_SIZE);
+    write_reg(PIC_SIZE, value, 1'b0);
+    expected[PIC_SIZE] = value;
+
+    // Read back the written value across the reset
+    fork
+      apb(1'b0, PIC_SIZE, 32'd0, data, error);
+      begin
+        @(posedge pready);
+        done_time = $realtime;
+      end
+      begin
+        @(posedge u_bridge.ack);
+        repeat (delay) @(posedge clk);
+        #(0.3 * clk_half);
+        core_reset_pulse();
+      end
+      begin
+        @(posedge rst);
+        effect_time = $realtime;
+      end
+    join
+    check(error == 1'b0, $sformatf("read answered %0d clk cycles before a core reset ended with pslverr", delay));
+    check(data === value, $sformatf("read answered %0d clk cycles before a core reset: %08h, expected %08h", delay, data, value));
+    check(done_time - effect_time <= 6.0 * pclk_half,
+          $sformatf("read answered %0d clk cycles before a core reset: pready %0.1f ns into the reset", delay, done_time - effect_time));
+    if (done_time - effect_time > slowest_answered) begin
+      slowest_answered = done_time - effect_time;
+    end
+    wait (!rst);
+    reset_expected();
+
+    // Write across the reset
+    writes_before = writes_performed;
+    fork
+      apb(1'b1, CHROMA_QP_OFFSET, 32'h0000_0A05, data, error);
+      begin
+        @(posedge u_bridge.ack);
+        repeat (delay) @(posedge clk);
+        #(0.3 * clk_half);
+        core_reset_pulse();
+      end
+    join
+    check(error == 1'b0, $sformatf("write answered %0d clk cycles before a core reset ended with pslverr", delay));
+    check(writes_performed == writes_before + 1, $sformatf("write answered %0d clk cycles before a core reset not written once", delay));
+    wait (!rst);
+    repeat (4) @(posedge pclk);
+    check(writes_performed == writes_before + 1, "a write was performed after the core reset");
+    read_reg(PIC_SIZE, expected[PIC_SIZE], 1'b0);
+    read_reg(CHROMA_QP_OFFSET, expected[CHROMA_QP_OFFSET], 1'b0);
   endtask
 
   // Core reset alone, with an access in flight and one right after
@@ -519,7 +604,7 @@ module apb_tb;
     int writes_before;
     $display("test: core reset with an access in flight");
     write_reg(VB_X0, 32'h0000_0123, 1'b0);
-    core_reset_in_flight(1.0, 1'b1);
+    core_reset_in_flight(0.0, 1'b1);
     read_all("after the core reset");
     check_outputs();
 
@@ -529,8 +614,21 @@ module apb_tb;
       write_reg(VB_X0, 32'h0000_0123, 1'b0);
       core_reset_in_flight(real'($urandom_range(0, 1000)) * 0.001 * (8.0 * pclk_half + 16.0 * clk_half), 1'b0);
     end
-    $display("  %0d of 16 ended with pslverr, the others completed before the reset took effect", core_reset_errors);
+    $display("  %0d of 16 ended with pslverr, the others were answered before the reset took effect", core_reset_errors);
     read_all("after the core resets");
+
+    $display("test: core reset 0 to 30 clk cycles after the core answers");
+    slowest_answered = -1.0e9;
+    for (int delay = 0; delay <= 30; delay++) begin
+      core_reset_after_answer(delay);
+    end
+    if (slowest_answered > 0.0) begin
+      $display("  pready of the answered reads rose at most %0.1f ns after the reset took effect", slowest_answered);
+    end else begin
+      $display("  the answered reads all completed before the reset took effect");
+    end
+    read_all("after the answered accesses");
+    check_outputs();
 
     $display("test: access starting during a core reset");
     writes_before = writes_performed;
@@ -615,7 +713,66 @@ module apb_tb;
     check(irq == 1'b1, "irq low after the APB reset");
   endtask
 
+  // APB reset during a read of ID or a write of 1 to IRQ_ENABLE, then an access in the
+  // first cycle after the reset that must not take the abandoned one's place
+  // The access starts a given number of clk cycles late, to vary the phase of clk.
+  task automatic apb_reset_then_access(input int delay, input int shift, input bit write);
+    logic [31:0] data;
+    logic error;
+    int writes_before;
+    if (write) begin
+      write_reg(IRQ_ENABLE, 32'h0, 1'b0);
+      expected[IRQ_ENABLE] = 0;
+    end
+    writes_before = writes_performed;
+
+    // Abandon the access after some pclk cycles
+    repeat (shift) @(posedge clk);
+    @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = write ? IRQ_ENABLE : ID;
+    pwdata = 32'h1;
+    @(negedge pclk);
+    penable = 1'b1;
+    for (int i = 0; i < delay && !pready; i++) begin
+      @(negedge pclk);
+    end
+    #0.3;
+    presetn = 1'b0;
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    repeat (4) @(posedge pclk);
+    #0.3;
+    presetn = 1'b1;
+
+    // Access in the first cycle after the reset and read it back
+    wait (!preset);
+    if (write) begin
+      apb(1'b1, IRQ_ENABLE, 32'h3, data, error);
+      check(error == 1'b0, $sformatf("write after an APB reset %0d cycles into a write refused", delay));
+      check(writes_performed - writes_before inside {1, 2},
+            $sformatf("%0d writes performed around an APB reset", writes_performed - writes_before));
+      check(last_write_addr == IRQ_ENABLE && last_write_data == 32'h3,
+            $sformatf("write after an APB reset %0d cycles into a write was not the last performed", delay));
+      expected[IRQ_ENABLE] = 3;
+      read_reg(IRQ_ENABLE, 32'h3, 1'b0);
+    end else begin
+      apb(1'b0, PIC_SIZE, 32'd0, data, error);
+      check(error == 1'b0, $sformatf("read after an APB reset %0d cycles into a read refused", delay));
+      check(data === expected[PIC_SIZE],
+            $sformatf("read of PIC_SIZE after an APB reset %0d cycles into a read of ID: %08h, expected %08h",
+                      delay, data, expected[PIC_SIZE]));
+      read_reg(ID, expected[ID], 1'b0);
+    end
+  endtask
+
   task automatic run_suite(input realtime clk_period);
+    int errors_before;
+    int merge_errors;
+    errors_before = errors;
     clk_half = clk_period / 2.0;
     $display("suite: clk %0.1f ns, pclk %0.1f ns", clk_period, 2.0 * pclk_half);
     reset_both();
@@ -638,14 +795,29 @@ module apb_tb;
       test_apb_reset(delay);
     end
     $display("  the abandoned write was performed in %0d of 24 cases", abandoned_performed);
+    $display("test: APB reset during a read or a write, then an access at once, 120 cases");
+    merge_errors = errors;
+    for (int delay = 0; delay < 12; delay++) begin
+      for (int shift = 0; shift < 5; shift++) begin
+        apb_reset_then_access(delay, shift, 1'b0);
+        apb_reset_then_access(delay, shift, 1'b1);
+      end
+    end
+    $display("  %0d errors in these cases", errors - merge_errors);
     read_all("after the APB resets");
     check_outputs();
+    $display("suite: clk %0.1f ns done, %0d errors", clk_period, errors - errors_before);
   endtask
 
   initial begin
     $display("apb_tb: start");
     run_suite(1.0);
+    run_suite(0.7);
     run_suite(13.0);
+    run_suite(23.0);
+    run_suite(27.0);
+    run_suite(30.0);
+    run_suite(40.0);
     $display("apb_tb: %0d accesses, %0d checks, %0d errors", accesses, checks, errors);
     if (errors == 0) begin
       $display("APB PASS");

@@ -4,7 +4,7 @@ module apb_core_reset_tb;
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [31:0] ID_VALUE = 32'h494C4601;
   localparam int LAST_DELAY = 30;
-  localparam real LATEST_NS = 23.0;
+  localparam real LATEST_NS = 43.0;
 
   logic clk = 0;
   logic pclk = 0;
