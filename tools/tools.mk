@@ -4,7 +4,7 @@
 SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
 SYNTHESIZE = gatesyn tools/synth.tcl
 
-# Floorplan, placement and the layout checks
+# Floorplan, placement, clock tree, routing, final views, hand-off views, ECOs and the layout checks
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 LAYOUT_RUN = laypnr -exit
 
