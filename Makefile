@@ -4,6 +4,7 @@ include tools/tools.mk
 
 TOP := keelson_ilf
 FLOW_SDC := constraints/keelson_ilf_func.sdc
+SHIFT_SDC := constraints/keelson_ilf_shift.sdc
 
 # RTL in the order of design.json, else the package first
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -21,6 +22,12 @@ FLOORPLAN_DIR := build/floorplan$(VARIANT)
 PLACE_DIR := build/place$(VARIANT)
 CHECK_DIR := build/check_floorplan$(VARIANT)
 EQUIV_DIR := build/equiv$(VARIANT)
+CTS_DIR := build/cts$(VARIANT)
+GLOBAL_ROUTE_DIR := build/global_route$(VARIANT)
+ROUTE_DIR := build/route$(VARIANT)
+FINAL_DIR := build/final$(VARIANT)
+HANDOFF_DIR := build/handoff$(VARIANT)
+ECO_DIR := build/eco$(VARIANT)
 
 # Key each stage by the content of its inputs and of the stage before, so that dates play no part
 content_key = $(shell (cat $(1) /dev/null; echo '$(2)') | sha256sum | cut -c1-16)
@@ -30,12 +37,24 @@ FLOORPLAN_KEY := $(call content_key,$(FLOORPLAN_INPUTS),$(SYNTH_KEY) $(LAYOUT_VE
 PLACE_KEY := $(call content_key,flow/place.tcl flow/scan_stitch.tcl,$(FLOORPLAN_KEY))
 CHECK_KEY := $(call content_key,scripts/check_floorplan.tcl,$(PLACE_KEY))
 EQUIV_KEY := $(call content_key,$(EQUIVALENCE_INPUTS) $(RTL_FILES),$(PLACE_KEY) $(EQUIVALENCE_VERSION))
+CTS_KEY := $(call content_key,flow/corners.tcl flow/cts.tcl flow/sram_clock.tcl $(SHIFT_SDC),$(PLACE_KEY))
+GLOBAL_ROUTE_KEY := $(call content_key,flow/global_route.tcl,$(CTS_KEY))
+ROUTE_KEY := $(call content_key,flow/route.tcl,$(GLOBAL_ROUTE_KEY))
+FINAL_KEY := $(call content_key,flow/finish.tcl flow/merge_gds.py,$(ROUTE_KEY))
+HANDOFF_KEY := $(call content_key,flow/handoff.tcl,$(FINAL_KEY))
+ECO_KEY := $(call content_key,flow/eco.tcl $(wildcard eco/*.tcl),$(ROUTE_KEY))
 
 SYNTH_DONE := $(SYNTH_DIR)/done.$(SYNTH_KEY)
 FLOORPLAN_DONE := $(FLOORPLAN_DIR)/done.$(FLOORPLAN_KEY)
 PLACE_DONE := $(PLACE_DIR)/done.$(PLACE_KEY)
 CHECK_DONE := $(CHECK_DIR)/done.$(CHECK_KEY)
 EQUIV_DONE := $(EQUIV_DIR)/done.$(EQUIV_KEY)
+CTS_DONE := $(CTS_DIR)/done.$(CTS_KEY)
+GLOBAL_ROUTE_DONE := $(GLOBAL_ROUTE_DIR)/done.$(GLOBAL_ROUTE_KEY)
+ROUTE_DONE := $(ROUTE_DIR)/done.$(ROUTE_KEY)
+FINAL_DONE := $(FINAL_DIR)/done.$(FINAL_KEY)
+HANDOFF_DONE := $(HANDOFF_DIR)/done.$(HANDOFF_KEY)
+ECO_DONE := $(ECO_DIR)/done.$(ECO_KEY)
 
 # Run a stage: fresh folder, log, elapsed time, and the log's end on failure
 define run_stage
@@ -83,6 +102,55 @@ $(CHECK_DONE): | $(PLACE_DONE)
 $(EQUIV_DONE): | $(PLACE_DONE)
 	$(call run_stage,equiv,$(EQUIV_DIR),env TOP=$(TOP) EQUIV_DIR=$(EQUIV_DIR) RTL_FILES="$(RTL_FILES)" TOP_PARAMETERS="$(TOP_PARAMETERS)" NETLIST=$(PLACE_DIR)/$(TOP).v SYNTH_DIR=$(SYNTH_DIR) $(PROVE_EQUIVALENCE))
 	@tail -3 $(EQUIV_DIR)/equiv.log
+	@touch $@
+
+# Clock tree, routing, the final layout and the hand-off views. KLayout's Python module merges the GDS.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: cts global-route route gds handoff eco
+cts: $(CTS_DONE)
+global-route: $(GLOBAL_ROUTE_DONE)
+route: $(ROUTE_DONE)
+gds: $(FINAL_DONE)
+handoff: $(HANDOFF_DONE)
+eco: $(ECO_DONE)
+
+$(CTS_DONE): | $(PLACE_DONE)
+	$(call run_stage,cts,$(CTS_DIR),env TOP=$(TOP) STAGE_DIR=$(CTS_DIR) FLOW_SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) PLACED_DB=$(PLACE_DIR)/$(TOP).odb $(LAYOUT_RUN) flow/cts.tcl)
+	@grep "^cts: \|^sram clock: [a-z]* round" $(CTS_DIR)/cts.log
+	@touch $@
+
+$(GLOBAL_ROUTE_DONE): | $(CTS_DONE)
+	$(call run_stage,global_route,$(GLOBAL_ROUTE_DIR),env TOP=$(TOP) STAGE_DIR=$(GLOBAL_ROUTE_DIR) FLOW_SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) CTS_DB=$(CTS_DIR)/$(TOP).odb $(LAYOUT_RUN) flow/global_route.tcl)
+	@grep "^global route: " $(GLOBAL_ROUTE_DIR)/global_route.log
+	@touch $@
+
+$(ROUTE_DONE): | $(GLOBAL_ROUTE_DONE)
+	$(call run_stage,route,$(ROUTE_DIR),env TOP=$(TOP) STAGE_DIR=$(ROUTE_DIR) FLOW_SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) GLOBAL_ROUTE_DB=$(GLOBAL_ROUTE_DIR)/$(TOP).odb $(LAYOUT_RUN) flow/route.tcl)
+	@grep "^route: " $(ROUTE_DIR)/route.log
+	@touch $@
+
+$(FINAL_DONE): | $(ROUTE_DONE)
+	$(call run_stage,finish,$(FINAL_DIR),env TOP=$(TOP) STAGE_DIR=$(FINAL_DIR) FLOW_SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) ROUTED_DB=$(ROUTE_DIR)/$(TOP).odb $(LAYOUT_RUN) flow/finish.tcl)
+	@env STAGE_DIR=$(FINAL_DIR) TOP=$(TOP) $(KLAYOUT_PYTHON) flow/merge_gds.py > $(FINAL_DIR)/merge_gds.log 2>&1 || (tail -20 $(FINAL_DIR)/merge_gds.log; exit 1)
+	@grep "^finish: \|^gds: " $(FINAL_DIR)/finish.log $(FINAL_DIR)/merge_gds.log
+	@touch $@
+
+$(HANDOFF_DONE): | $(FINAL_DONE)
+	@echo "handoff: started"
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	@for corner in slow fast; do \
+	    echo "handoff: $$corner corner"; \
+	    env TOP=$(TOP) STAGE_DIR=$(HANDOFF_DIR) FLOW_SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) FINAL_DIR=$(FINAL_DIR) CORNER=$$corner \
+	        $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	@cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(HANDOFF_DIR)/
+	@cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(HANDOFF_DIR)/
+	@echo "handoff: done, views in $(HANDOFF_DIR):" $$(cd $(HANDOFF_DIR) && ls *.gds *.lef *.v *.spef *.lib *.sdc)
+	@touch $@
+
+$(ECO_DONE): | $(ROUTE_DONE)
+	$(call run_stage,eco,$(ECO_DIR),env TOP=$(TOP) STAGE_DIR=$(ECO_DIR) FLOW_SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) ROUTED_DB=$(ROUTE_DIR)/$(TOP).odb $(LAYOUT_RUN) flow/eco.tcl)
+	@grep "^eco: " $(ECO_DIR)/eco.log
 	@touch $@
 
 # Picture of the placed design, drawn by OpenROAD from the DEF

@@ -33,6 +33,7 @@ proc place_row {names start direction y_edge} {
         set order [lreverse $order]
     }
     set cursor $start
+    set after_back 0
     foreach index $order {
         set inst [lindex $insts $index]
         set master [$inst getMaster]
@@ -43,6 +44,13 @@ proc place_row {names start direction y_edge} {
             set x [expr {$x0 + ceil(($cursor - $x0) / $macro_step_x - 1e-6) * $macro_step_x}]
         } else {
             set x [expr {$x0 + floor(($cursor - $width - $x0) / $macro_step_x + 1e-6) * $macro_step_x}]
+        }
+
+        # Widen a sliver between abutting backs by one step. The SRAM obstructions reach the macro edge, so a
+        # gap under the metal spacing breaks the router's spacing rule on M1 to M4.
+        set sliver [expr {$direction eq "east" ? $x - $cursor : $cursor - $x - $width}]
+        if {$after_back && $sliver > 1e-6 && $sliver < 0.1} {
+            set x [expr {$direction eq "east" ? $x + $macro_step_x : $x - $macro_step_x}]
         }
         if {$y_edge eq "north"} {
             set y [expr {$y0 + floor(($y1 - $height - $y0) / $macro_step_y + 1e-6) * $macro_step_y}]
@@ -61,6 +69,7 @@ proc place_row {names start direction y_edge} {
             set gap [expr {max([dict get $strip_widths [$master getName]], [dict get $strip_widths $other])}]
         }
         set cursor [expr {$direction eq "east" ? $x + $width + $gap : $x - $gap}]
+        set after_back [expr {$gap == 0.0}]
     }
     return $cursor
 }
