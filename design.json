@@ -78,7 +78,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers",
-      "+test=idle"
+      "+test=idle",
+      "+test=apb_reset +seed=3 +core_period_ns=27"
     ]
   },
   "spec": "doc/specification.rst",

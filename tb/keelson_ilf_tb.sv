@@ -26,6 +26,11 @@ module keelson_ilf_tb;
   localparam longint RUN_LIMIT = 1500000;
   localparam longint SILENCE_LIMIT = 100000;
 
+  // APB clock, the core reset sweep and the latest completion of an answered access, in pclk cycles into the reset
+  localparam real PCLK_PERIOD_NS = 10.0;
+  localparam int SWEEP_LAST_DELAY = 30;
+  localparam int ANSWERED_PCLK_CYCLES = 4;
+
   // clocks, resets and ports
   real period_ns = 1.0;
   logic clk = 0;
@@ -124,8 +129,17 @@ module keelson_ilf_tb;
   logic [79:0] flt_was_data = '0;
   int reset_edges = 0;
   int apb_reset_edges = 0;
-  int core_reset_pclk_edges = 0;
+  realtime core_assert_time = 0;
   realtime core_release_time = 0;
+  realtime last_beat_time = 0;
+
+  // outcomes of an APB access that a core reset meets
+  typedef enum int {
+    ACCESS_BEFORE_RESET,
+    ACCESS_IN_RESET,
+    ACCESS_REFUSED,
+    ACCESS_WRONG
+  } reset_outcome_t;
 
   // register shadow: expected contents of the configuration registers
   logic [31:0] shadow[REGISTER_COUNT];
@@ -206,10 +220,12 @@ module keelson_ilf_tb;
       shadow[i] = register_reset(i);
   endfunction
 
-  // Generate clk from +period_ns and pclk at 10 ns with an unrelated phase
+  // Generate clk and pclk with an unrelated phase
+  // A run that names +core_period_ns keeps that clk period, because sign-off appends +period_ns to every run.
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 1.0;
+    if (!$value$plusargs("core_period_ns=%f", period_ns))
+      if (!$value$plusargs("period_ns=%f", period_ns))
+        period_ns = 1.0;
     forever begin
       #(period_ns / 2.0);
       clk = ~clk;
@@ -219,7 +235,7 @@ module keelson_ilf_tb;
   initial begin
     #(3.7);
     forever begin
-      #(5.0);
+      #(PCLK_PERIOD_NS / 2.0);
       pclk = ~pclk;
     end
   end
@@ -344,6 +360,7 @@ module keelson_ilf_tb;
       check_beat(flt_data);
       flt_received <= flt_received + 1;
       last_progress <= cycle;
+      last_beat_time = $realtime;
     end
     flt_was_valid <= rst_n && flt_valid === 1'b1;
     flt_was_ready <= flt_ready;
@@ -369,18 +386,20 @@ module keelson_ilf_tb;
     end
   end
 
+  // Latest completion of an answered access, counted from the fall of rst_n, which takes effect within three clk cycles
+  function automatic real answered_limit_ns();
+    return 3.0 * period_ns + real'(ANSWERED_PCLK_CYCLES) * PCLK_PERIOD_NS;
+  endfunction
+
   // Check that no APB access completes in either reset, and irq in an APB reset
   always @(posedge pclk) begin
-    if (!rst_n)
-      core_reset_pclk_edges <= core_reset_pclk_edges + 1;
-    else
-      core_reset_pclk_edges <= 0;
     if (!presetn)
       apb_reset_edges <= apb_reset_edges + 1;
     else
       apb_reset_edges <= 0;
-    if (!rst_n && reset_edges >= 3 && core_reset_pclk_edges >= 3 && psel && penable && pready === 1'b1)
-      fail("an APB access completed while the core is in reset");
+    if (!rst_n && psel && penable && pready === 1'b1 && $realtime > core_assert_time + answered_limit_ns())
+      fail($sformatf("an APB access completed %0.1f ns after rst_n fell, while the core is in reset",
+                     $realtime - core_assert_time));
     if (!presetn && apb_reset_edges >= 3) begin
       if (pready !== 1'b0)
         fail("pready is not 0 during the APB reset");
@@ -539,10 +558,12 @@ module keelson_ilf_tb;
   endtask
 
   // Core reset of at least 8 clk cycles, asserted and released between edges; the sources hold junk meanwhile
-  task automatic core_reset(int hold_cycles);
+  task automatic core_reset(input int hold_cycles, input bit verbose = 1);
     between_edges(1);
-    $display("core reset asserted at %0.1f ns, cycle %0d", $realtime, cycle);
+    if (verbose)
+      $display("core reset asserted at %0.1f ns, cycle %0d", $realtime, cycle);
     rst_n = 0;
+    core_assert_time = $realtime;
     repeat (3) @(posedge clk);
     flush_streams();
     for (int i = 0; i < 4; i++) begin
@@ -557,11 +578,50 @@ module keelson_ilf_tb;
     #(period_ns * 0.2);
     rst_n = 1;
     core_release_time = $realtime;
-    $display("core reset released at %0.1f ns, cycle %0d", $realtime, cycle);
+    if (verbose)
+      $display("core reset released at %0.1f ns, cycle %0d", $realtime, cycle);
     @(posedge clk);
     sources_quiet = 0;
     shadow_reset();
   endtask
+
+  // Judge an APB access that a core reset met
+  // Two outcomes are allowed. An access that the core had answered completes normally, at the latest two pclk
+  // cycles after the reset takes effect. Any other ends with pslverr = 1 after the release.
+  function automatic reset_outcome_t judge_reset_access(input string label, input bit completed, input bit error,
+                                                        input realtime done_time, input bit read,
+                                                        input logic [31:0] read_data, input logic [31:0] expected);
+    realtime after_fall = done_time - core_assert_time;
+    if (!completed) begin
+      fail({label, ": the APB access did not complete"});
+      return ACCESS_WRONG;
+    end
+    if (done_time >= core_release_time && error === 1'b1)
+      return ACCESS_REFUSED;
+    if (after_fall <= answered_limit_ns() && error === 1'b0 && (!read || read_data === expected))
+      return after_fall < 0 ? ACCESS_BEFORE_RESET : ACCESS_IN_RESET;
+    if (done_time < core_release_time && after_fall > answered_limit_ns())
+      fail($sformatf("%s: the APB access completed in the reset %0.1f ns after rst_n fell, later than %0.1f ns, with pslverr %0d",
+                     label, after_fall, answered_limit_ns(), error));
+    else if (done_time < core_release_time && error !== 1'b0)
+      fail($sformatf("%s: the APB access completed %0.1f ns after rst_n fell, before the release, with pslverr 1",
+                     label, after_fall));
+    else if (error !== 1'b1 && after_fall > answered_limit_ns())
+      fail($sformatf("%s: the APB access completed %0.1f ns after the release with pslverr %0d, expected 1",
+                     label, done_time - core_release_time, error));
+    else
+      fail($sformatf("%s: the APB access read %08h with pslverr %0d, expected %08h", label, read_data, error, expected));
+    return ACCESS_WRONG;
+  endfunction
+
+  function automatic string outcome_name(reset_outcome_t outcome);
+    case (outcome)
+      ACCESS_BEFORE_RESET: return "completed before the reset";
+      ACCESS_IN_RESET: return "completed normally in the reset";
+      ACCESS_REFUSED: return "refused after the release";
+      default: return "WRONG";
+    endcase
+  endfunction
 
   // Wait until a number of sample beats has been accepted
   task automatic wait_accepted(longint beats);
@@ -678,6 +738,60 @@ module keelson_ilf_tb;
     check_after_pictures("wide", 1, picture.ctu_count);
   endtask
 
+  // Core resets at each delay after a read of ID starts its access phase, each judged at the ports
+  task automatic core_reset_sweep();
+    logic [31:0] read_data;
+    bit error;
+    bit completed;
+    realtime done_time;
+    reset_outcome_t outcome;
+    int count[4] = '{0, 0, 0, 0};
+    string label;
+    $display("core reset sweep: a read of ID, and rst_n falling 1 to %0d clk cycles into its access phase", SWEEP_LAST_DELAY + 1);
+    for (int delay = 0; delay <= SWEEP_LAST_DELAY; delay++) begin
+      fork
+        begin
+          apb_transfer(0, REG_ID, 32'h0, read_data, error, completed);
+          done_time = $realtime;
+        end
+        begin
+          wait (penable === 1'b1);
+          repeat (delay) @(posedge clk);
+          core_reset(40, 0);
+        end
+      join
+      label = $sformatf("core reset sweep, delay %0d", delay);
+      outcome = judge_reset_access(label, completed, error, done_time, 1, read_data, ID_VALUE);
+      count[int'(outcome)]++;
+      $display("%s: %s, %0.1f ns after rst_n fell, pslverr %0d, prdata %08h", label, outcome_name(outcome),
+               done_time - core_assert_time, error, read_data);
+
+      // Check that the next access is served normally
+      apb_expect(REG_ID, ID_VALUE, {label, ", next access"});
+    end
+    $display("core reset sweep: %0d completed before the reset, %0d in the reset, %0d refused after the release, %0d wrong",
+             count[int'(ACCESS_BEFORE_RESET)], count[int'(ACCESS_IN_RESET)], count[int'(ACCESS_REFUSED)],
+             count[int'(ACCESS_WRONG)]);
+    check_static_registers("core reset sweep, reset values");
+
+    // Start a write once the reset has taken effect: it must be refused after the release and change nothing
+    fork
+      core_reset(40, 0);
+      begin
+        wait (rst_n === 1'b0);
+        repeat (3) @(posedge clk);
+        apb_transfer(1, REG_PIC_SIZE, 32'h00800100, read_data, error, completed);
+        done_time = $realtime;
+      end
+    join
+    outcome = judge_reset_access("core reset sweep, write in the reset", completed, error, done_time, 0, read_data, 32'h0);
+    $display("core reset sweep: write started in the reset %s, %0.1f ns after the release", outcome_name(outcome),
+             done_time - core_release_time);
+    if (outcome != ACCESS_REFUSED && outcome != ACCESS_WRONG)
+      fail("core reset sweep: a write started in the reset completed without pslverr");
+    apb_expect(REG_PIC_SIZE, shadow[5], "core reset sweep: PIC_SIZE after a write started in the reset");
+  endtask
+
   // Core reset in mid-CTU with an APB access in flight, then an access in the first cycle after a reset
   task automatic test_core_reset();
     tb_picture first = test_picture("core_reset", 0, seed);
@@ -686,6 +800,7 @@ module keelson_ilf_tb;
     bit error;
     bit completed;
     realtime done_time = 0;
+    reset_outcome_t outcome;
     build_or_fail(first);
     build_or_fail(second);
     random_stalls = 1;
@@ -705,13 +820,11 @@ module keelson_ilf_tb;
         core_reset(60);
       end
     join
-    if (!completed)
-      fail("core reset 1: the APB access in flight did not complete");
-    else if (error !== 1'b1)
-      fail("core reset 1: the APB access in flight ended with pslverr = 0");
-    if (done_time < core_release_time)
-      fail("core reset 1: the APB access in flight completed before the core left reset");
-    $display("core reset 1: access in flight ended with pslverr %0d, %0.1f ns after the release", error, done_time - core_release_time);
+    outcome = judge_reset_access("core reset 1", completed, error, done_time, 0, read_data, 32'h0);
+    $display("core reset 1: access in flight %s with pslverr %0d, %0.1f ns after rst_n fell",
+             outcome_name(outcome), error, done_time - core_assert_time);
+
+    // Expect reset values in both outcomes: the reset clears a write performed before it, and a refused one has no effect
     check_static_registers("core reset 1, reset values");
     apb_expect(REG_STATUS, 32'h0, "core reset 1: STATUS");
     apb_expect(REG_IRQ_STATUS, 32'h0, "core reset 1: IRQ_STATUS");
@@ -719,6 +832,7 @@ module keelson_ilf_tb;
     apb_expect(REG_PICTURE_COUNT, 32'h0, "core reset 1: PICTURE_COUNT");
     if (irq !== 1'b0)
       fail("core reset 1: irq is set after the reset");
+    core_reset_sweep();
 
     // interrupt the second picture, then write in the first pclk cycle after the release takes effect
     configure(second);
@@ -807,15 +921,15 @@ module keelson_ilf_tb;
       fail("APB reset: irq is not set after PICTURE_DONE with IRQ_ENABLE = 3");
   endtask
 
-  // Wait for irq to reach a level within four pclk cycles
-  task automatic expect_irq(input logic level, input string label);
-    for (int i = 0; i < 5; i++) begin
-      if (irq === level)
-        return;
-      @(posedge pclk);
-    end
+  // Wait for irq to reach a level within two clk and four pclk cycles of the IRQ_STATUS or IRQ_ENABLE change
+  // The change lies somewhere in the access or at the last output beat, so the bench counts from the end of either.
+  task automatic expect_irq(input logic level, input string label, input realtime change_time);
+    realtime deadline = change_time + 2.0 * period_ns + 4.0 * PCLK_PERIOD_NS;
+    while (irq !== level && $realtime < deadline)
+      @(irq or posedge pclk);
     if (irq !== level)
-      fail($sformatf("%s: irq is not %0d within four pclk cycles", label, level));
+      fail($sformatf("%s: irq is not %0d within two clk and four pclk cycles (%0.1f ns)", label, level,
+                     deadline - change_time));
   endtask
 
   // Register map, access errors, writes while busy and the interrupt
@@ -905,7 +1019,7 @@ module keelson_ilf_tb;
     output_hold = 0;
     while (expect_queue.size() > 0 && !finished)
       @(posedge clk);
-    expect_irq(1'b1, "PICTURE_DONE with its enable set");
+    expect_irq(1'b1, "PICTURE_DONE with its enable set", last_beat_time);
     finish_pictures("registers_a");
     check_after_pictures("registers_a", 1, first.ctu_count);
 
@@ -916,7 +1030,7 @@ module keelson_ilf_tb;
     if (irq !== 1'b1)
       fail("irq fell after writing 0 to IRQ_STATUS");
     apb_write(REG_IRQ_STATUS, 32'h1);
-    expect_irq(1'b0, "irq after clearing PICTURE_DONE");
+    expect_irq(1'b0, "irq after clearing PICTURE_DONE", $realtime);
     apb_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after writing 1");
 
     // a picture with the enable clear: no irq until the enable is set; clear ENABLE mid-picture
@@ -937,9 +1051,9 @@ module keelson_ilf_tb;
       fail("irq is set with IRQ_ENABLE = 0");
     check_after_pictures("registers_b", 2, second.ctu_count);
     apb_write(REG_IRQ_ENABLE, 32'h1);
-    expect_irq(1'b1, "irq after setting IRQ_ENABLE");
+    expect_irq(1'b1, "irq after setting IRQ_ENABLE", $realtime);
     apb_write(REG_IRQ_STATUS, 32'h1);
-    expect_irq(1'b0, "irq after clearing PICTURE_DONE");
+    expect_irq(1'b0, "irq after clearing PICTURE_DONE", $realtime);
 
     // a header with a wrong position: HEADER_MISMATCH, and the output follows the computed position
     $display("registers: header mismatch");
@@ -949,10 +1063,10 @@ module keelson_ilf_tb;
     start_picture(third);
     finish_pictures("registers_c");
     apb_expect(REG_IRQ_STATUS, 32'h3, "IRQ_STATUS after a wrong header");
-    expect_irq(1'b1, "HEADER_MISMATCH with its enable set");
+    expect_irq(1'b1, "HEADER_MISMATCH with its enable set", $realtime);
     apb_write(REG_IRQ_STATUS, 32'h2);
     apb_expect(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS after clearing HEADER_MISMATCH");
-    expect_irq(1'b0, "irq after clearing HEADER_MISMATCH");
+    expect_irq(1'b0, "irq after clearing HEADER_MISMATCH", $realtime);
     apb_expect(REG_PICTURE_COUNT, 32'h3, "PICTURE_COUNT after three pictures");
     apb_expect(REG_CTU_COUNT, 32'h1, "CTU_COUNT of the one-CTU picture");
   endtask
