@@ -228,8 +228,9 @@ crossing.
        reset only while the synchronized request is low. The
        ``core_reset`` run expects ``pslverr`` = 1 for its write in flight
        whenever that write completes, and must then follow the interface
-     - Open. The directed test ``apb_core_reset_tb`` sweeps the delay and
-       fails today in 25 of its 31 cases
+     - Fixed as proposed. The ``core_reset`` run sweeps the reset over 31
+       points of an answered read, and the directed test
+       ``apb_core_reset_tb`` passes all 31 delays
    * - B2
      - An APB reset with an access in flight, and a ``clk`` slower than
        ``pclk``. The reset lowers the request before the core has answered.
@@ -252,6 +253,6 @@ crossing.
        crossing, and it should state one. At a 27 ns period the
        ``registers`` run also misses the interface's limit of four ``pclk``
        cycles from ``IRQ_STATUS`` to ``irq``
-     - Open. The ``apb_reset`` run with ``+period_ns=23`` and with
-       ``+period_ns=30`` fails today. Neither setting is in the
-       testbench's list of runs
+     - Fixed as proposed. The run ``apb_reset`` with ``+core_period_ns=27``
+       covers it, and the APB unit bench repeats it at clock periods of
+       0.7 to 40 ns
