@@ -101,16 +101,19 @@ module ilf_chroma_filter
     end
   end
 
-  // Measure the activity of each line
-  logic [3:0][11:0] activity;
-  logic [3:0][10:0] flatness;
+  // Measure the activity terms of each line
+  logic [3:0][10:0] curve_p;
+  logic [3:0][10:0] curve_q;
+  logic [3:0][9:0]  flat_p;
+  logic [3:0][9:0]  flat_q;
   logic [3:0][9:0]  edge_step;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      activity[l] = 12'(curvature(decision_p[l][2], decision_p[l][1], decision_p[l][0]))
-                  + 12'(curvature(q[l][2], q[l][1], q[l][0]));
-      flatness[l] = 11'(distance(decision_p[l][3], decision_p[l][0])) + 11'(distance(q[l][0], q[l][3]));
+      curve_p[l] = curvature(decision_p[l][2], decision_p[l][1], decision_p[l][0]);
+      curve_q[l] = curvature(q[l][2], q[l][1], q[l][0]);
+      flat_p[l] = distance(decision_p[l][3], decision_p[l][0]);
+      flat_q[l] = distance(q[l][0], q[l][3]);
       edge_step[l] = distance(p[l][0], q[l][0]);
     end
   end
@@ -124,8 +127,10 @@ module ilf_chroma_filter
   logic [1:0]           stage1_bs;
   logic                 stage1_boundary;
   logic                 stage1_large_q;
-  logic [3:0][11:0]     stage1_activity;
-  logic [3:0][10:0]     stage1_flatness;
+  logic [3:0][10:0]     stage1_curve_p;
+  logic [3:0][10:0]     stage1_curve_q;
+  logic [3:0][9:0]      stage1_flat_p;
+  logic [3:0][9:0]      stage1_flat_q;
   logic [3:0][9:0]      stage1_edge_step;
 
   always_ff @(posedge stage1_clk) begin
@@ -137,8 +142,10 @@ module ilf_chroma_filter
     stage1_bs <= attr.bs;
     stage1_boundary <= boundary;
     stage1_large_q <= attr.len_q == 3'd3;
-    stage1_activity <= activity;
-    stage1_flatness <= flatness;
+    stage1_curve_p <= curve_p;
+    stage1_curve_q <= curve_q;
+    stage1_flat_p <= flat_p;
+    stage1_flat_q <= flat_q;
     stage1_edge_step <= edge_step;
   end
 
@@ -164,86 +171,70 @@ module ilf_chroma_filter
   // themselves and lines 2 and 3 for themselves.
   logic [3:0] sample_ok;
   logic [1:0] choose_large;
-  logic       filter_on;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      sample_ok[l] = ({stage1_activity[l], 1'b0} < 13'(beta_entry))
-                   && (stage1_flatness[l] < 11'(beta_entry[6:1]))
+      sample_ok[l] = ({12'(stage1_curve_p[l]) + 12'(stage1_curve_q[l]), 1'b0} < 13'(beta_entry))
+                   && (11'(stage1_flat_p[l]) + 11'(stage1_flat_q[l]) < 11'(beta_entry[6:1]))
                    && (stage1_edge_step[l] < step_limit);
     end
     for (int h = 0; h < 2; h++) begin
       choose_large[h] = stage1_large_q
-                      && (13'(stage1_activity[2 * h]) + 13'(stage1_activity[2 * h + 1])
-                          < 13'({beta_entry, 2'b00}))
+                      && (14'(stage1_curve_p[2 * h]) + 14'(stage1_curve_q[2 * h]) + 14'(stage1_curve_p[2 * h + 1])
+                          + 14'(stage1_curve_q[2 * h + 1]) < {5'b00000, beta_entry, 2'b00})
                       && sample_ok[2 * h]
                       && sample_ok[2 * h + 1];
     end
   end
 
-  assign filter_on = stage1_bs != 2'd0;
-
-  // Compute the large and normal filters of each line
-  logic [3:0][2:0][9:0]  large_p;
-  logic [3:0][2:0][9:0]  large_q;
-  logic [3:0][11:0]      normal_p0;
-  logic [3:0][11:0]      normal_q0;
+  // Compute the steps of the large and normal filters of each line
+  logic [3:0][2:0][11:0] large_step_p;
+  logic [3:0][2:0][11:0] large_step_q;
+  logic [3:0][11:0]      normal_step;
+  logic [3:0][11:0]      normal_step_negated;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      logic [12:0] p0;
-      logic [12:0] p1;
-      logic [12:0] p2;
-      logic [12:0] p3;
-      logic [12:0] q0;
-      logic [12:0] q1;
-      logic [12:0] q2;
-      logic [12:0] q3;
-      logic signed [13:0] normal_sum;
-      logic signed [10:0] normal_delta;
-      p0 = 13'(stage1_p[l][0]);
-      p1 = 13'(stage1_p[l][1]);
-      p2 = stage1_boundary ? p1 : 13'(stage1_p[l][2]);
-      p3 = stage1_boundary ? p1 : 13'(stage1_p[l][3]);
-      q0 = 13'(stage1_q[l][0]);
-      q1 = 13'(stage1_q[l][1]);
-      q2 = 13'(stage1_q[l][2]);
-      q3 = 13'(stage1_q[l][3]);
-      large_p[l][0] = 10'((p3 + p2 + p1 + 13'd2 * p0 + q0 + q1 + q2 + 13'd4) >> 3);
-      large_p[l][1] = 10'((13'd2 * p3 + p2 + 13'd2 * p1 + p0 + q0 + q1 + 13'd4) >> 3);
-      large_p[l][2] = 10'((13'd3 * p3 + 13'd2 * p2 + p1 + p0 + q0 + 13'd4) >> 3);
-      large_q[l][0] = 10'((p2 + p1 + p0 + 13'd2 * q0 + q1 + q2 + q3 + 13'd4) >> 3);
-      large_q[l][1] = 10'((p1 + p0 + q0 + 13'd2 * q1 + q2 + 13'd2 * q3 + 13'd4) >> 3);
-      large_q[l][2] = 10'((p0 + q0 + q1 + 13'd2 * q2 + 13'd3 * q3 + 13'd4) >> 3);
-      normal_sum = signed'({1'b0, q0} - {1'b0, p0}) * 14'sd4 + signed'({1'b0, p1}) - signed'({1'b0, q1}) + 14'sd4;
-      normal_delta = 11'(normal_sum >>> 3);
-      normal_p0[l] = 12'(signed'({2'b00, stage1_p[l][0]}) + 12'(normal_delta));
-      normal_q0[l] = 12'(signed'({2'b00, stage1_q[l][0]}) - 12'(normal_delta));
-    end
-  end
-
-  // Select the filter of each position
-  logic [3:0][2:0][11:0] value_p;
-  logic [3:0][2:0][11:0] value_q;
-
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      for (int i = 0; i < 3; i++) begin
-        value_p[l][i] = 12'(large_p[l][i]);
-        value_q[l][i] = 12'(large_q[l][i]);
-      end
-      if (!choose_large[l / 2]) begin
-        value_p[l][0] = normal_p0[l];
-        value_q[l][0] = normal_q0[l];
-      end
+      logic signed [13:0] p0;
+      logic signed [13:0] p1;
+      logic signed [13:0] p2;
+      logic signed [13:0] p3;
+      logic signed [13:0] p2_used;
+      logic signed [13:0] p3_used;
+      logic signed [13:0] q0;
+      logic signed [13:0] q1;
+      logic signed [13:0] q2;
+      logic signed [13:0] q3;
+      logic signed [13:0] normal;
+      p0 = signed'(14'(stage1_p[l][0]));
+      p1 = signed'(14'(stage1_p[l][1]));
+      p2 = signed'(14'(stage1_p[l][2]));
+      p3 = signed'(14'(stage1_p[l][3]));
+      p2_used = stage1_boundary ? p1 : p2;
+      p3_used = stage1_boundary ? p1 : p3;
+      q0 = signed'(14'(stage1_q[l][0]));
+      q1 = signed'(14'(stage1_q[l][1]));
+      q2 = signed'(14'(stage1_q[l][2]));
+      q3 = signed'(14'(stage1_q[l][3]));
+      large_step_p[l][0] = 12'((p3_used + p2_used + p1 - 14'sd6 * p0 + q0 + q1 + q2 + 14'sd4) >>> 3);
+      large_step_p[l][1] = 12'((14'sd2 * p3_used + p2_used - 14'sd6 * p1 + p0 + q0 + q1 + 14'sd4) >>> 3);
+      large_step_p[l][2] = 12'((14'sd3 * p3_used + 14'sd2 * p2_used - 14'sd8 * p2 + p1 + p0 + q0 + 14'sd4) >>> 3);
+      large_step_q[l][0] = 12'((p2_used + p1 + p0 - 14'sd6 * q0 + q1 + q2 + q3 + 14'sd4) >>> 3);
+      large_step_q[l][1] = 12'((p1 + p0 + q0 - 14'sd6 * q1 + q2 + 14'sd2 * q3 + 14'sd4) >>> 3);
+      large_step_q[l][2] = 12'((p0 + q0 + q1 - 14'sd6 * q2 + 14'sd3 * q3 + 14'sd4) >>> 3);
+      normal = (14'sd4 * (q0 - p0) + p1 - q1 + 14'sd4) >>> 3;
+      normal_step[l] = 12'(normal);
+      normal_step_negated[l] = 12'(-normal);
     end
   end
 
   // Register the second cycle
   logic [3:0][3:0][9:0]  stage2_p;
   logic [3:0][3:0][9:0]  stage2_q;
-  logic [3:0][2:0][11:0] stage2_value_p;
-  logic [3:0][2:0][11:0] stage2_value_q;
+  logic [3:0][2:0][11:0] stage2_large_step_p;
+  logic [3:0][2:0][11:0] stage2_large_step_q;
+  logic [3:0][11:0]      stage2_normal_step;
+  logic [3:0][11:0]      stage2_normal_step_negated;
   logic [1:0]            stage2_large;
   logic                  stage2_filter_on;
   logic                  stage2_boundary;
@@ -252,41 +243,47 @@ module ilf_chroma_filter
   always_ff @(posedge stage2_clk) begin
     stage2_p <= stage1_p;
     stage2_q <= stage1_q;
-    stage2_value_p <= value_p;
-    stage2_value_q <= value_q;
+    stage2_large_step_p <= large_step_p;
+    stage2_large_step_q <= large_step_q;
+    stage2_normal_step <= normal_step;
+    stage2_normal_step_negated <= normal_step_negated;
     stage2_large <= choose_large;
-    stage2_filter_on <= filter_on;
+    stage2_filter_on <= stage1_bs != 2'd0;
     stage2_boundary <= stage1_boundary;
     stage2_tc <= tc;
   end
 
   // Limit the positions that the chosen filter changes
-  logic [1:0][2:0][10:0] limit_p;
-  logic [1:0][2:0][10:0] limit_q;
+  logic [10:0]      tc_limit;
+  logic [1:0][10:0] inner_limit_p;
+  logic [1:0][10:0] inner_limit_q;
+
+  assign tc_limit = stage2_filter_on ? {2'b00, stage2_tc} : 11'd0;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      for (int i = 0; i < 3; i++) begin
-        limit_p[h][i] = 11'd0;
-        limit_q[h][i] = 11'd0;
-        if (stage2_filter_on && (i == 0 || stage2_large[h])) begin
-          limit_q[h][i] = 11'(stage2_tc);
-        end
-        if (stage2_filter_on && (i == 0 || (stage2_large[h] && !stage2_boundary))) begin
-          limit_p[h][i] = 11'(stage2_tc);
-        end
-      end
+      inner_limit_p[h] = (stage2_large[h] && !stage2_boundary) ? tc_limit : 11'd0;
+      inner_limit_q[h] = stage2_large[h] ? tc_limit : 11'd0;
     end
   end
 
-  // Clip each position to its limit
+  // Clip each position's step to its limit and apply it
+  //
+  // Only the normal filter can leave 0 to 1023, at position 0.
   always_ff @(posedge stage3_clk) begin
     for (int l = 0; l < 4; l++) begin
-      for (int i = 0; i < 3; i++) begin
-        out_p[(l * 4 + i) * 10 +: 10] <= clip_to_window(stage2_p[l][i], limit_p[l / 2][i],
-                                                        13'(signed'(stage2_value_p[l][i])));
-        out_q[(l * 4 + i) * 10 +: 10] <= clip_to_window(stage2_q[l][i], limit_q[l / 2][i],
-                                                        13'(signed'(stage2_value_q[l][i])));
+      out_p[(l * 4) * 10 +: 10] <= apply_step(stage2_p[l][0], tc_limit,
+                                              stage2_large[l / 2] ? stage2_large_step_p[l][0] : stage2_normal_step[l],
+                                              1'b1);
+      out_q[(l * 4) * 10 +: 10] <= apply_step(stage2_q[l][0], tc_limit,
+                                              stage2_large[l / 2] ? stage2_large_step_q[l][0]
+                                                                  : stage2_normal_step_negated[l],
+                                              1'b1);
+      for (int i = 1; i < 3; i++) begin
+        out_p[(l * 4 + i) * 10 +: 10] <= apply_step(stage2_p[l][i], inner_limit_p[l / 2], stage2_large_step_p[l][i],
+                                                    1'b0);
+        out_q[(l * 4 + i) * 10 +: 10] <= apply_step(stage2_q[l][i], inner_limit_q[l / 2], stage2_large_step_q[l][i],
+                                                    1'b0);
       end
       out_p[(l * 4 + 3) * 10 +: 10] <= stage2_p[l][3];
       out_q[(l * 4 + 3) * 10 +: 10] <= stage2_q[l][3];

@@ -83,46 +83,37 @@ package ilf_filter_pkg;
   endfunction
 
   // Return (a + b + 1) >> 1
-  function automatic logic [11:0] half_sum(input logic [11:0] a, input logic [11:0] b);
-    return 12'(({1'b0, a} + {1'b0, b} + 13'd1) >> 1);
+  function automatic logic [9:0] half_sum(input logic [9:0] a, input logic [9:0] b);
+    return 10'(({1'b0, a} + {1'b0, b} + 11'd1) >> 1);
   endfunction
 
-  // Clip a value of 0 to 1023 to the sample plus or minus the limit
-  function automatic logic [9:0] clip_to_limit(input logic [9:0] sample, input logic [10:0] limit,
-                                               input logic [9:0] value);
-    logic signed [11:0] low;
-    logic [11:0]        high;
-    low = signed'({2'b00, sample}) - signed'({1'b0, limit});
-    high = {2'b00, sample} + {1'b0, limit};
-    if (signed'({2'b00, value}) < low) begin
-      return 10'(low);
-    end
-    if ({2'b00, value} > high) begin
-      return 10'(high);
-    end
-    return value;
-  endfunction
-
-  // Clip a value to the sample plus or minus the limit, then to 0 to 1023
-  function automatic logic [9:0] clip_to_window(input logic [9:0] sample, input logic [10:0] limit,
-                                                input logic signed [12:0] value);
-    logic signed [12:0] low;
+  // Clip a step to plus or minus the limit and add it to the sample
+  //
+  // The three sums are formed beside the two compares so that no carry waits for another. A step
+  // that may leave 0 to 1023 is saturated afterwards.
+  function automatic logic [9:0] apply_step(input logic [9:0] sample, input logic [10:0] limit,
+                                            input logic signed [11:0] step, input logic saturate);
     logic signed [12:0] high;
-    low = signed'({3'b000, sample}) - signed'({2'b00, limit});
+    logic signed [12:0] low;
+    logic signed [12:0] middle;
+    logic signed [12:0] value;
     high = signed'({3'b000, sample}) + signed'({2'b00, limit});
-    if (low < 0) begin
-      low = 13'sd0;
+    low = signed'({3'b000, sample}) - signed'({2'b00, limit});
+    middle = signed'({3'b000, sample}) + 13'(step);
+    value = middle;
+    if (13'(step) > signed'({2'b00, limit})) begin
+      value = high;
     end
-    if (high > 1023) begin
-      high = 13'sd1023;
+    if (13'(step) < -signed'({2'b00, limit})) begin
+      value = low;
     end
-    if (value < low) begin
-      return 10'(low);
+    if (saturate && value < 0) begin
+      return 10'd0;
     end
-    if (value > high) begin
-      return 10'(high);
+    if (saturate && value > 13'sd1023) begin
+      return 10'd1023;
     end
-    return 10'(value);
+    return value[9:0];
   endfunction
 
 endpackage

@@ -97,14 +97,15 @@ module ilf_luma_filter #(
 
   // Decide and filter each segment
   for (genvar s = 0; s < SEGMENTS; s++) begin : segment
-    logic [2:0]        len_p;
-    logic [2:0]        len_q;
-    logic [8:0]        tc;
-    logic [12:0]       tc_times_ten;
-    logic              choose_long;
-    logic              choose_strong;
-    logic [6:0][10:0]  limit_p;
-    logic [6:0][10:0]  limit_q;
+    logic [4:0]       middle_form_p;
+    logic [4:0]       middle_form_q;
+    logic [2:0]       long_length_p;
+    logic [2:0]       long_length_q;
+    logic [8:0]       tc;
+    logic             strong_shape;
+    logic             long_chosen;
+    logic [6:0][10:0] limit_p;
+    logic [6:0][10:0] limit_q;
 
     ilf_edge_decision decision (
       .stage1_clk          (stage1_clk),
@@ -116,12 +117,13 @@ module ilf_luma_filter #(
       .in_attr             (attr[s]),
       .in_beta_offset_div2 (in_beta_offset_div2),
       .in_tc_offset_div2   (in_tc_offset_div2),
-      .len_p               (len_p),
-      .len_q               (len_q),
+      .middle_form_p       (middle_form_p),
+      .middle_form_q       (middle_form_q),
+      .long_length_p         (long_length_p),
+      .long_length_q         (long_length_q),
       .tc                  (tc),
-      .tc_times_ten        (tc_times_ten),
-      .choose_long         (choose_long),
-      .choose_strong       (choose_strong),
+      .strong_shape        (strong_shape),
+      .long_chosen         (long_chosen),
       .limit_p             (limit_p),
       .limit_q             (limit_q)
     );
@@ -133,14 +135,13 @@ module ilf_luma_filter #(
         .stage3_clk    (stage3_clk),
         .in_p          (line_p[l]),
         .in_q          (line_q[l]),
-        .in_len_p      (attr[s].len_p),
-        .in_len_q      (attr[s].len_q),
-        .len_p         (len_p),
-        .len_q         (len_q),
+        .middle_form_p (middle_form_p),
+        .middle_form_q (middle_form_q),
+        .long_length_p   (long_length_p),
+        .long_length_q   (long_length_q),
         .tc            (tc),
-        .tc_times_ten  (tc_times_ten),
-        .choose_long   (choose_long),
-        .choose_strong (choose_strong),
+        .strong_shape  (strong_shape),
+        .long_chosen   (long_chosen),
         .limit_p       (limit_p),
         .limit_q       (limit_q),
         .out_p         (filtered_p[l]),
