@@ -260,8 +260,22 @@ module ilf_buf_above
     case (deposit_2.kind)
       DEPOSIT_LUMA_ROW: gearbox <= luma_rdata;
       DEPOSIT_CHROMA_ROW: gearbox <= chroma_rdata;
-      DEPOSIT_TILE: gearbox[320 * int'(deposit_2.slot) +: 320] <= tile_in;
-      DEPOSIT_LINE: gearbox[960 + 80 * int'(deposit_2.slot) +: 80] <= tile_in[240 +: 80];
+      // Select the slot with a compare per slot rather than a variable base. Yosys turns a variable
+      // base into a shift wider than its source, which Verilator then reads out of range.
+      DEPOSIT_TILE: begin
+        for (int slot = 0; slot < 4; slot++) begin
+          if (deposit_2.slot == 2'(slot)) begin
+            gearbox[320 * slot +: 320] <= tile_in;
+          end
+        end
+      end
+      DEPOSIT_LINE: begin
+        for (int slot = 0; slot < 4; slot++) begin
+          if (deposit_2.slot == 2'(slot)) begin
+            gearbox[960 + 80 * slot +: 80] <= tile_in[240 +: 80];
+          end
+        end
+      end
       DEPOSIT_CB, DEPOSIT_CR: begin
         // a tile's low half ends chunk t, its high half starts chunk t + 1
         for (int plane = 0; plane < 2; plane++) begin

@@ -27,6 +27,7 @@ module ilf_buf_pass
 );
 
   localparam int SEGMENTS = LUMA_LINES / 4;
+  localparam int LUMA_HALVES = (LUMA_LINES == 4) ? 2 : 1;
   localparam int TAG_WIDTH = 15;
 
   // passes
@@ -531,37 +532,41 @@ module ilf_buf_pass
     end
     merged_oldest = window[2];
     merged_middle = window[1];
+    // Select the half with a compare per half rather than a variable base. Yosys turns a variable
+    // base into a shift wider than its source, which Verilator then reads out of range.
     if (out_chroma) begin
-      for (int l = 0; l < 4; l++) begin
-        for (int i = 0; i < 4; i++) begin
-          if (mask_p[0][i]) begin
-            merged_oldest[((4 * int'(out_half) + l) * 8 + 7 - i) * 10 +: 10] = chroma_out_p[(l * 4 + i) * 10 +: 10];
-          end
-          if (mask_q[0][i]) begin
-            merged_middle[((4 * int'(out_half) + l) * 8 + i) * 10 +: 10] = chroma_out_q[(l * 4 + i) * 10 +: 10];
+      for (int h = 0; h < 2; h++) begin
+        for (int l = 0; l < 4; l++) begin
+          for (int i = 0; i < 4; i++) begin
+            if (out_half == 1'(h) && mask_p[0][i]) begin
+              merged_oldest[((4 * h + l) * 8 + 7 - i) * 10 +: 10] = chroma_out_p[(l * 4 + i) * 10 +: 10];
+            end
+            if (out_half == 1'(h) && mask_q[0][i]) begin
+              merged_middle[((4 * h + l) * 8 + i) * 10 +: 10] = chroma_out_q[(l * 4 + i) * 10 +: 10];
+            end
           end
         end
       end
     end else begin
-      for (int l = 0; l < LUMA_LINES; l++) begin
-        for (int i = 0; i < 8; i++) begin
-          if (!inner_out) begin
-            if (mask_p[l / 4][i]) begin
-              merged_oldest[((((LUMA_LINES == 4) ? 4 * int'(out_half) : 0) + l) * 8 + 7 - i) * 10 +: 10]
-                = luma_out_p[(l * 8 + i) * 10 +: 10];
-            end
-            if (mask_q[l / 4][i]) begin
-              merged_middle[((((LUMA_LINES == 4) ? 4 * int'(out_half) : 0) + l) * 8 + i) * 10 +: 10]
-                = luma_out_q[(l * 8 + i) * 10 +: 10];
-            end
-          end else if (i < 4) begin
-            if (mask_p[l / 4][i]) begin
-              merged_oldest[((((LUMA_LINES == 4) ? 4 * int'(out_half) : 0) + l) * 8 + 3 - i) * 10 +: 10]
-                = luma_out_p[(l * 8 + i) * 10 +: 10];
-            end
-            if (mask_q[l / 4][i]) begin
-              merged_oldest[((((LUMA_LINES == 4) ? 4 * int'(out_half) : 0) + l) * 8 + 4 + i) * 10 +: 10]
-                = luma_out_q[(l * 8 + i) * 10 +: 10];
+      for (int h = 0; h < LUMA_HALVES; h++) begin
+        for (int l = 0; l < LUMA_LINES; l++) begin
+          for (int i = 0; i < 8; i++) begin
+            if (LUMA_HALVES == 1 || out_half == 1'(h)) begin
+              if (!inner_out) begin
+                if (mask_p[l / 4][i]) begin
+                  merged_oldest[((4 * h + l) * 8 + 7 - i) * 10 +: 10] = luma_out_p[(l * 8 + i) * 10 +: 10];
+                end
+                if (mask_q[l / 4][i]) begin
+                  merged_middle[((4 * h + l) * 8 + i) * 10 +: 10] = luma_out_q[(l * 8 + i) * 10 +: 10];
+                end
+              end else if (i < 4) begin
+                if (mask_p[l / 4][i]) begin
+                  merged_oldest[((4 * h + l) * 8 + 3 - i) * 10 +: 10] = luma_out_p[(l * 8 + i) * 10 +: 10];
+                end
+                if (mask_q[l / 4][i]) begin
+                  merged_oldest[((4 * h + l) * 8 + 4 + i) * 10 +: 10] = luma_out_q[(l * 8 + i) * 10 +: 10];
+                end
+              end
             end
           end
         end
