@@ -61,3 +61,7 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# In shift, test_mode sends rst_n straight through the bypass to the APB side's synchronizer of the core
+# reset. That input is asynchronous there, so bound it by one shift period instead of the crossing bound.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]

@@ -56,3 +56,32 @@ reason = "test_mode bypasses the reset synchronizers, so the reset ports drive t
 # Power on the sustained workload
 [power]
 workload = "test=workload"
+
+# Inputs that no logic reads
+[[allow]]
+what = "unread_input"
+names = ["cdat_data[123]", "cdat_data[124]", "cdat_data[125]", "cdat_data[126]", "cdat_data[127]", "paddr[0]", "paddr[1]", "pwdata[15]", "pwdata[31]"]
+reason = "bits 123 to 127 are reserved in every coding-stream format, APB addresses are word addresses, and no register field holds write-data bits 15 and 31"
+
+# APB crossing into the core clock and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge.ack", "bridge.req", "registers.irq_level"]
+reason = "the four-phase request and acknowledge levels and the interrupt level each pass a two-flop synchronizer into the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset.held"]
+modes = ["func"]
+reason = "the synchronized core reset passes a two-flop synchronizer into the APB clock, where it lets a request abandoned by an APB reset fall"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.hold_addr", "bridge.hold_wdata", "bridge.hold_write"]
+reason = "the APB side holds address, direction and write data unchanged while the request is high, and the core uses them only once the synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.response_rdata", "bridge.response_err"]
+to = ["bridge.prdata", "bridge.pslverr"]
+reason = "the core holds its response unchanged while the acknowledge is high, and the APB side captures it only once the synchronized acknowledge has risen"
