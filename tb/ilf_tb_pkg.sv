@@ -1274,8 +1274,8 @@ package ilf_tb_pkg;
         picture.set_virtual_boundaries(1, 104, 0, 0, 1, 184, 0, 0);
       end
       "wide": begin
-        picture = new("wide", 384, 256, picture_seed);
-        for (int i = 3; i < 6; i++)
+        picture = new("wide", 2368, 192, picture_seed);
+        for (int i = picture.ctu_columns; i < picture.ctu_count; i++)
           picture.ctu_style[i] = STYLE_LARGE_TOP;
         picture.sao_always_on = 1;
         picture.smooth_ctu_rows = 1;
@@ -1284,6 +1284,7 @@ package ilf_tb_pkg;
         picture.qp_high = 44;
         picture.new_slice_percent = 40;
         picture.slice_cut_percent = 0;
+        picture.set_virtual_boundaries(2, 1096, 2168, 0, 0, 0, 0, 0);
       end
       "core_reset": begin
         picture = new($sformatf("core_reset_%0d", index), 256, 128, picture_seed);

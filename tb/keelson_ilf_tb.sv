@@ -727,7 +727,8 @@ module keelson_ilf_tb;
     check_after_pictures("sao", 1, picture.ctu_count);
   endtask
 
-  // Three CTUs wide and two tall, SAO in every CTU, long filters on the CTU row edge
+  // Nineteen CTUs wide and two tall, SAO in every CTU, long filters on the CTU row edge
+  // Keep the picture wider than 2,048 samples, so that the row stores and the SAO column positions use their upper bits.
   task automatic test_wide();
     tb_picture picture = test_picture("wide", 0, seed);
     build_or_fail(picture);
