@@ -24,16 +24,17 @@ step() {
 
 # read a sign-off verdict: OPEN and PARTIAL pass, FAIL and ERROR do not
 signoff_step() {
-  local log="build/ci/$1.log"
+  local name="$1"
+  local log="build/ci/$name.log"
   shift
   mkdir -p build/ci
-  signoff run signoff/keelson_ilf.toml "$@" 2>&1 | tee "$log"
+  signoff run signoff/keelson_ilf.toml --out "build/signoff/ci_$name" "$@" 2>&1 | tee "$log"
   local rc=${PIPESTATUS[0]}
   grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' "$log" && [ "$rc" -eq 0 ]
 }
 
 step unit make unit
-step signoff-function signoff_step function --only "${CI_SIGNOFF_CHECKS:-lock,design,bench}"
+step signoff-function signoff_step function --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}"
 step flow make ci-flow
 step signoff-early signoff_step early --early build/place/keelson_ilf.def
 
