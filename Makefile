@@ -37,12 +37,12 @@ FLOORPLAN_KEY := $(call content_key,$(FLOORPLAN_INPUTS),$(SYNTH_KEY) $(LAYOUT_VE
 PLACE_KEY := $(call content_key,flow/place.tcl flow/scan_stitch.tcl,$(FLOORPLAN_KEY))
 CHECK_KEY := $(call content_key,scripts/check_floorplan.tcl,$(PLACE_KEY))
 EQUIV_KEY := $(call content_key,$(EQUIVALENCE_INPUTS) $(RTL_FILES),$(PLACE_KEY) $(EQUIVALENCE_VERSION))
-CTS_KEY := $(call content_key,flow/corners.tcl flow/cts.tcl flow/sram_clock.tcl $(SHIFT_SDC),$(PLACE_KEY))
+CTS_KEY := $(call content_key,flow/corners.tcl flow/cts.tcl flow/sram_clock.tcl $(SHIFT_SDC),$(PLACE_KEY) $(CTS_OPTIONS))
 GLOBAL_ROUTE_KEY := $(call content_key,flow/global_route.tcl,$(CTS_KEY))
-ROUTE_KEY := $(call content_key,flow/route.tcl,$(GLOBAL_ROUTE_KEY))
+ROUTE_KEY := $(call content_key,flow/route.tcl flow/edits.tcl,$(GLOBAL_ROUTE_KEY) $(HOLD_PAD_OPTIONS) $(SHIFT_HOLD_OPTIONS))
 FINAL_KEY := $(call content_key,flow/finish.tcl flow/merge_gds.py,$(ROUTE_KEY))
 HANDOFF_KEY := $(call content_key,flow/handoff.tcl,$(FINAL_KEY))
-ECO_KEY := $(call content_key,flow/eco.tcl $(wildcard eco/*.tcl),$(ROUTE_KEY))
+ECO_KEY := $(call content_key,flow/eco.tcl flow/edits.tcl $(wildcard eco/*.tcl),$(ROUTE_KEY) $(HOLD_PAD_OPTIONS))
 
 SYNTH_DONE := $(SYNTH_DIR)/done.$(SYNTH_KEY)
 FLOORPLAN_DONE := $(FLOORPLAN_DIR)/done.$(FLOORPLAN_KEY)
@@ -115,7 +115,7 @@ handoff: $(HANDOFF_DONE)
 eco: $(ECO_DONE)
 
 $(CTS_DONE): | $(PLACE_DONE)
-	$(call run_stage,cts,$(CTS_DIR),env TOP=$(TOP) STAGE_DIR=$(CTS_DIR) FLOW_SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) PLACED_DB=$(PLACE_DIR)/$(TOP).odb $(LAYOUT_RUN) flow/cts.tcl)
+	$(call run_stage,cts,$(CTS_DIR),env $(LAYOUT_OPTIONS) TOP=$(TOP) STAGE_DIR=$(CTS_DIR) FLOW_SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) PLACED_DB=$(PLACE_DIR)/$(TOP).odb $(LAYOUT_RUN) flow/cts.tcl)
 	@grep "^cts: \|^sram clock: [a-z]* round" $(CTS_DIR)/cts.log
 	@touch $@
 
@@ -125,7 +125,7 @@ $(GLOBAL_ROUTE_DONE): | $(CTS_DONE)
 	@touch $@
 
 $(ROUTE_DONE): | $(GLOBAL_ROUTE_DONE)
-	$(call run_stage,route,$(ROUTE_DIR),env TOP=$(TOP) STAGE_DIR=$(ROUTE_DIR) FLOW_SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) GLOBAL_ROUTE_DB=$(GLOBAL_ROUTE_DIR)/$(TOP).odb $(LAYOUT_RUN) flow/route.tcl)
+	$(call run_stage,route,$(ROUTE_DIR),env $(LAYOUT_OPTIONS) TOP=$(TOP) STAGE_DIR=$(ROUTE_DIR) FLOW_SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) GLOBAL_ROUTE_DB=$(GLOBAL_ROUTE_DIR)/$(TOP).odb $(LAYOUT_RUN) flow/route.tcl)
 	@grep "^route: " $(ROUTE_DIR)/route.log
 	@touch $@
 
@@ -149,7 +149,7 @@ $(HANDOFF_DONE): | $(FINAL_DONE)
 	@touch $@
 
 $(ECO_DONE): | $(ROUTE_DONE)
-	$(call run_stage,eco,$(ECO_DIR),env TOP=$(TOP) STAGE_DIR=$(ECO_DIR) FLOW_SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) ROUTED_DB=$(ROUTE_DIR)/$(TOP).odb $(LAYOUT_RUN) flow/eco.tcl)
+	$(call run_stage,eco,$(ECO_DIR),env $(LAYOUT_OPTIONS) TOP=$(TOP) STAGE_DIR=$(ECO_DIR) FLOW_SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) ROUTED_DB=$(ROUTE_DIR)/$(TOP).odb $(LAYOUT_RUN) flow/eco.tcl)
 	@grep "^eco: " $(ECO_DIR)/eco.log
 	@touch $@
 

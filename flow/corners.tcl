@@ -24,8 +24,8 @@ foreach lib $fast_libs {
 set_mode func
 set scenes {slow fast}
 
-# Add the scan shift mode at both corners, so that hold repair also covers the paths that only shift mode
-# times: the scan ports and the reset synchronizer bypass
+# Add the scan shift mode at both corners, so that timing and hold repair also cover the paths that only
+# shift mode times: the scan ports and the reset synchronizer bypass
 proc add_shift_mode {} {
     global shift_sdc_file slow_libs fast_libs scenes
     if {"shift_fast" in $scenes} return
@@ -48,6 +48,12 @@ proc set_wire_values {} {
 
 # Cells kept out of repair
 set_dont_use $dont_use_cells
+
+# Take options of the layout tool's own from the tool layer, which passes them in the environment. Without
+# them the steps run on plain OpenROAD options.
+proc tool_options {name} {
+    expr {[info exists ::env($name)] ? $::env($name) : ""}
+}
 
 # Decaps and fillers of every flavour, largest first
 set fill_cells {}

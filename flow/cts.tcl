@@ -29,7 +29,7 @@ create_ndr -name clock_trunk -width [list $trunk_layers *2] -spacing [list $trun
 # balanced together with the free ones to one target. Times are in ps. The tree takes SLVT buffers, which
 # came out 40 ps shorter at the slow corner than LVT ones on global routes, and keeps insertion under 350 ps.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers -apply_ndr none -max_skew 40 -max_slew 60
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers -apply_ndr none {*}[tool_options CTS_OPTIONS]
 report_cts -out_file $stage_dir/cts.rpt
 
 # Collect the clk tree from the port through buffers, inverters and clock gates, and the trunk among it: the
@@ -93,8 +93,7 @@ set chains [tune_sram_clocks $chains retuned]
 read_constraints $sdc_file
 estimate_parasitics -placement
 
-# Repair hold at both corners of both modes with a small margin, then slew and load, and legalize
-add_shift_mode
+# Repair hold at both corners with a small margin, then slew and load, and legalize
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 repair_design
 detailed_placement

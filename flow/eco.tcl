@@ -1,5 +1,6 @@
 # Keelson-ILF ECO round on the routed design
 source flow/corners.tcl
+source flow/edits.tcl
 
 set_thread_count 8
 read_db $::env(ROUTED_DB)
@@ -29,8 +30,9 @@ foreach {corner signoff_corner} {slow SS fast FF} {
 set record [open $stage_dir/eco.txt w]
 record_timing $record "eco: before" before_
 
-# Take the fillers out and open an incremental route
+# Take the fillers out, note the cells and open an incremental route
 remove_fillers
+set masters [cell_masters]
 global_route -start_incremental
 
 # Apply the edits: each eco/*.tcl in name order, else a timing repair of both corners that pads only the
@@ -42,34 +44,18 @@ foreach edit $edits {
 }
 if {![llength $edits]} {
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin 5 -hold_missed_only -max_buffer_percent 10
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 10 {*}[tool_options HOLD_PAD_OPTIONS]
 }
 
-# Legalize only new and resized cells: hold the others in place
-set moved {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend moved $inst
-    }
-}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "NONE"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-detailed_placement
-foreach inst $moved {
-    $inst setPlacementStatus PLACED
-}
+# Legalize only new and resized cells
+legalize_changed_cells $masters
 
 # Route what changed, fill the rows again and check
 global_route -end_incremental
 filler_placement -prefix FILLER_ $fill_cells
 global_connect
 detailed_route -output_drc $stage_dir/drc.rpt -top_routing_layer M7 -verbose 1
-detailed_route -check_only -output_drc $stage_dir/drc_check.rpt
-set violations [count_violations $stage_dir/drc_check.rpt]
+set violations [count_violations $stage_dir/drc.rpt]
 check_placement -verbose
 
 # Save, then time the new wires

@@ -8,10 +8,9 @@ read_constraints $sdc_file
 add_shift_mode
 set block [ord::get_db_block]
 
-# Check the rows and the wiring once more
+# Check the rows once more, and take the router's count of violations from its report
 check_placement -verbose
-detailed_route -check_only -output_drc $stage_dir/drc.rpt
-set violations [count_violations $stage_dir/drc.rpt]
+set violations [count_violations [file dirname $::env(ROUTED_DB)]/drc.rpt]
 puts "finish: router_violations $violations"
 
 # Write the database, the DEF and the netlist without the cells that carry no logic

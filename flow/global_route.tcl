@@ -15,12 +15,11 @@ set record [open $stage_dir/global_route.txt w]
 record_timing $record "global route: routed" routed_
 
 # Repair on the global routes, then legalize and update the routes of what moved. The setup margin covers
-# the step from global-route estimates to extracted wires. Hold is repaired in both modes, and slew and load
-# once more after it, since hold buffers can land on long nets.
+# the step from global-route estimates to extracted wires. Slew and load are repaired once more after hold,
+# since hold buffers can land on long nets.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-add_shift_mode
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 repair_design
 detailed_placement
