@@ -19,12 +19,12 @@ list="$out_dir/four_state.f"
 echo "four-state: $(wc -l < "$list") files, bench $bench, seed $seed"
 
 # Poppy starts every register and memory unknown, and exits non-zero on an error
-log="$out_dir/four_state.log"
-poppy sim -f "$list" --top four_state_tb --timescale 1ns/1ps --seed "$seed" > "$log" 2>&1
+log="$out_dir/simulation.log"
+timeout 1800 poppy sim -f "$list" --top four_state_tb --timescale 1ns/1ps --seed "$seed" --threads 4 --build-threads 4 > "$log" 2>&1
 status=$?
 grep '^four-state: \|^PASS\|^FAIL' "$log"
 if [ "$status" -ne 0 ] || ! grep -q '^PASS:' "$log" || grep -q '^FAIL' "$log"; then
-  tail -20 "$log"
+  tail -5 "$log"
   echo "FAIL: four-state simulation, exit $status, log $log"
   exit 1
 fi
