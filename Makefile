@@ -1,6 +1,7 @@
 # Keelson-ILF build
 
 include tools/tools.mk
+include tools/checks_tools.mk
 
 TOP := keelson_ilf
 FLOW_SDC := constraints/keelson_ilf_func.sdc
@@ -167,3 +168,6 @@ ci:
 # Unit benches of the RTL units and the model
 unit:
 	scripts/unit_benches.sh
+
+# Target checks that sign-off does not make
+include scripts/checks.mk
