@@ -171,3 +171,10 @@ unit:
 
 # Target checks that sign-off does not make
 include scripts/checks.mk
+
+# Whole sign-off: rebuild to GDS and the hand-off views, run the sign-off command, then the project's own
+# target checks on the final layout
+.PHONY: signoff
+signoff: handoff
+	-signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory check-floorplan check-vt check-hold check-clock scan-sim four-state idle-power

@@ -10,6 +10,21 @@ hold figure below is an estimate (est.). Area is the standard-cell area. The
 20 SRAMs add 48,074 um2. The entry n/a means that the stage does not give
 the figure.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit fa3f93f, the RTL of runs 006 and 007: every
+bench run passes on it, coverage is 99.5% of lines and 98.6% of branches,
+and the layout routes clean. It synthesizes to 88,699 cells and 13,175 um2,
+which with the 48,074 um2 of SRAMs gives a core of 427.68 x 267.84 um at 53%
+and 1.6:1, and a die of 432.0 x 272.16 um. A later change of the RTL needs a
+reason from a report, a review or a failing test, recorded here with the run
+that shows it. The known reasons are the CTU period (run 004) and the reset
+crossing (run 007).
+
+Table of runs
+-------------
+
 To add a run, append a row with the next number and, where the run decided
 something, a record named after its number and subject.
 
@@ -69,3 +84,33 @@ something, a record named after its number and subject.
      - n/a
      - n/a
      - `004_bench_throughput.rst <004_bench_throughput.rst>`__
+   * - 005
+     - 2026-12-20
+     - Clock tree, routing and GDS, first pass, on the RTL of run 003
+     - +26.2 ps (est.)
+     - 0 (est.)
+     - +7.2 ps at FF (est.)
+     - 0
+     - 0 router markers
+     - 16,291 um2
+     - `005_first_route.rst <005_first_route.rst>`__
+   * - 006
+     - 2026-12-20
+     - Synthesis to GDS and hand-off views on commit fa3f93f
+     - +7.3 ps (est.)
+     - 0 (est.)
+     - -0.8 ps at FF (est.)
+     - 0
+     - 0 router markers
+     - 17,341 um2
+     - `006_final_flow.rst <006_final_flow.rst>`__
+   * - 007
+     - 2026-12-20
+     - Whole sign-off run on run 006
+     - see record
+     - see record
+     - -2.8 ps at FF (est.)
+     - n/a
+     - see record
+     - n/a
+     - `007_signoff.rst <007_signoff.rst>`__
