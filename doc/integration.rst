@@ -11,9 +11,9 @@ and registers, and "Keelson-ILF specification" gives the design.
 Outline and pins
 ----------------
 
-The block is a 1.6:1 rectangle. Its size is set at the first synthesis as
-(macro area + cell area) / 0.53, and the planning estimate is about
-404 x 252 um. Signals are routed on M1 to M7. M8 and M9 carry the power mesh,
+The block is a 1.6:1 rectangle. Its size is set at synthesis as
+(macro area + cell area) / 0.53, which gives a core of 427.68 x 267.84 um and
+a die of 432.0 x 272.16 um for the frozen RTL. Signals are routed on M1 to M7. M8 and M9 carry the power mesh,
 and the supply pins ``VDD`` and ``VSS`` are its M9 straps. The LEF gives the
 final outline and each pin's layer and position.
 
@@ -190,21 +190,21 @@ every power and timing figure that involves them is an estimate.
 Figures
 -------
 
-None of the figures below has been measured yet. The run records give each
-figure once it has been measured.
+The figures below come from the runs recorded in ``runs/``. Timing and power
+rest on the SRAMs' typical-only views and are estimates.
 
-=================================  ==================================  ========
+=================================  ==================================  ==============================
 Figure                             Target or estimate                  Measured
-=================================  ==================================  ========
-Cells                              About 50,000 (estimate)             Not yet
-Core outline                       About 404 x 252 um (estimate)       Not yet
-Cycles per CTU, worst-case coding  4,000 or fewer                      Not yet
-``clk`` insertion delay            350 ps or less, every corner        Not yet
-Clock skew, flops and SRAM pins    80 ps or less, every corner         Not yet
-Cell power, workload               No limit                            Not yet
-Idle cell power                    15% of the workload figure or less  Not yet
-Static IR drop                     3% of each rail or less             Not yet
-=================================  ==================================  ========
+=================================  ==================================  ==============================
+Cells                              About 50,000 (estimate)             88,699 synthesized (run 006)
+Core outline                       53% at 1.6:1                        427.68 x 267.84 um (run 006)
+Cycles per CTU, worst-case coding  4,000 or fewer                      8,823 (run 004)
+``clk`` insertion delay            350 ps or less, every corner        319.1 ps at SS (run 006)
+Clock skew, flops and SRAM pins    80 ps or less, every corner         102.7 ps at SS (run 006)
+Cell power, workload               No limit                            19.4 mW of 172.0 mW (run 007)
+Idle cell power                    15% of the workload figure or less  19.47% (later layout)
+Static IR drop                     3% of each rail or less             3.73% (run 007)
+=================================  ==================================  ==============================
 
 Hand-off views
 --------------
