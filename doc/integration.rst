@@ -200,7 +200,7 @@ Cells                              About 50,000 (estimate)             88,699 sy
 Core outline                       53% at 1.6:1                        427.68 x 267.84 um (run 006)
 Cycles per CTU, worst-case coding  4,000 or fewer                      8,823 (run 004)
 ``clk`` insertion delay            350 ps or less, every corner        319.1 ps at SS (run 006)
-Clock skew, flops and SRAM pins    80 ps or less, every corner         102.7 ps at SS (run 006)
+Clock skew, flops and SRAM pins    80 ps or less, every corner         67.4 ps at SS (run 006)   
 Cell power, workload               No limit                            19.4 mW of 172.0 mW (run 007)
 Idle cell power                    15% of the workload figure or less  19.47% (later layout)
 Static IR drop                     3% of each rail or less             3.73% (run 007)

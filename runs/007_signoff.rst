@@ -38,7 +38,9 @@ Utilization after routing   57.4%, 122,228 placed cells, 17,341 um2
 ==========================  ================================================
 
 The rtl check was killed by the kernel for memory while other runs shared
-the machine, so it gave no verdict. It is being repeated alone.
+the machine, so it gave no verdict. Repeated alone on the same layout (run
+008), it passed 7 of 7 items in 41 minutes; 1,667 of 60,344 compare points
+rest on 20,000 random cycles rather than a proof.
 
 The hold miss is 2.8 ps on six scan-input paths at FF, which the flow's own
 timing put at -0.8 ps. Padding those ends is what the ECO stage is for; it
@@ -59,7 +61,11 @@ under 1,024 samples wide reaches, a virtual-boundary comparison at a distance
 that the interface never allows, a reset of the luma filter's valid bit, one
 constant bit of a synchronizer's stage index and one term of a margin-copy
 busy flag. The bench's wide run has since grown to 2,368 samples, which
-catches the first.
+catches the first: run 008 caught 26 of 30 (86.7%) and 20 of 20.
 
-Not run here: the project's own target checks, which the flow's later
-clock-tree settings were measured with, and the ECO stage.
+The project's own checks on the same layout, run after it: skew over flops
+and macro clock pins 67.4 ps at SS and 48.5 ps at FF, insertion 319.1 ps and
+213.9 ps, SLVT 12.53% of placed cells, hold buffers 7.65% of cell area, all
+within their limits. The flow's own skew report of 102.7 ps mixes early and
+late derates, so the project's check replaces it. The ECO stage was not
+run.

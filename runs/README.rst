@@ -114,3 +114,14 @@ something, a record named after its number and subject.
      - see record
      - n/a
      - `007_signoff.rst <007_signoff.rst>`__
+   * - 008
+     - 2026-12-20
+     - Sign-off rtl check alone on run 006, and mutants with the widened
+       wide run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `007_signoff.rst <007_signoff.rst>`__

@@ -34,19 +34,20 @@ typical-only views and are estimates.
 | CTU period, worst-case workload | at most 4,000 cycles | 8,823 cycles | bench, run 004 | missed |
 | Setup at SS 0.63 V 100 C, 5% OCV, func and shift | slack >= 0 | +20.9 ps | 007 | met |
 | Hold at FF, func and shift | slack >= 0 | -2.8 ps on 6 scan-input ends | 007 | missed |
-| Clock skew over flops and macro clock pins | at most 80 ps | 102.7 ps at SS (flow report); 55.6 ps with the later tree settings | 006; later layout | open until signed off |
-| Clock insertion delay | at most 350 ps | 319.1 ps at SS, 213.9 ps at FF | 006, flow report | met |
+| Clock skew over flops and macro clock pins | at most 80 ps | 67.4 ps at SS, 48.5 ps at FF | 006, own check | met |
+| Clock insertion delay | at most 350 ps | 319.1 ps at SS, 213.9 ps at FF | 006, own check | met |
 | Starting utilization, aspect ratio | 53%, 1.6:1 | 53.05%, 427.68 x 267.84 um (1.597:1) | 006 | met |
 | Port budgets, electrical limits, crossings bounded | specification | sdc, electrical, constrained pass; reset crossing fails | 007 | one item open |
 | Pin sides, macro orientation, layers | plan | every item passes | 006, floorplan check | met |
-| SLVT share of cells | at most 35% | 8.3% after synthesis, 13.8% on the later layout | 006; later layout | met |
-| Hold buffers | under 10% of cell area | 5.42% on the later layout | later layout | met |
+| SLVT share of cells | at most 35% | 12.53% of placed cells | 006, own check | met |
+| Hold buffers | under 10% of cell area | 7.65% of cell area | 006, own check | met |
 | Static IR drop per rail | at most 3% | 3.73% VDD, 3.61% VSS | 007 | missed |
 | Idle standard-cell power | at most 15% of workload | 19.47% (3.74 of 19.21 mW) | later layout | missed |
 | Cells | about 50,000 (ceiling 100,000) | 88,699 synthesized | 006 | under the ceiling |
 | Bench runs, gate-level runs | all pass | 12 of 12 on RTL, synthesized and final netlists | 007 | met |
+| Final netlist against the RTL | proved | equiv and rtl pass (rtl repeated alone) | 007, 008 | met |
 | Coverage | 90% of lines and branches | 99.5%, 98.6% | 007 | met |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30, 20 of 20 | 007 | missed by one |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 20 of 20, after the wide run grew; 25 of 30 in run 007 | 008 | met |
 | Router violations, DRC, LVS | none | 0, 0, clean | 007 | met |
 
 The RTL is frozen at commit fa3f93f (see `runs/README.rst`): 88,699
