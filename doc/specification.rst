@@ -666,7 +666,12 @@ floorplan and stitched by location after a first global placement. In the
 first placement (run 003) 18,004 flops were swapped, chains 0 to 14 hold
 1,195 or 1,196 flops each, chain 15 holds 76, and the 10 synchronizer stages
 stay off the chains. ``test_mode`` bypasses the reset synchronizers, and
-every clock gate's test enable is ``scan_en``.
+every clock gate's test enable is ``scan_en``. The bypass select in
+``ilf_reset_sync`` is an AO22 cell with two inverters, instantiated from the
+library. Synthesis mapped the same select written in RTL to an OA222 with a
+consensus term, through which the raw reset still reached the logic with
+``test_mode`` at 0 (run 007), so the crossing check could not prove that the
+reset passes only the synchronizer.
 
 Floorplan
 ---------
@@ -846,7 +851,7 @@ the rest.
      - Under 10% of cell area
      - Hold-buffer area script
    * - Idle standard-cell power
-     - At most 15% of the workload figure
+     - At most 15% of the workload figure, with the stream inputs held
      - Idle power script, on the idle run
    * - Scan
      - 16 chains shift end to end

@@ -12,10 +12,11 @@ bench_files=${BENCH_FILES:?BENCH_FILES is not set}
 activity_run=${ACTIVITY_RUN:?ACTIVITY_RUN is not set}
 mkdir -p "$out_dir"
 
-# List the sources of the RTL runs and of the netlist runs
-models="tb/cells/ICGx1_ASAP7_75t_R.sv $(ls tb/macros/*.sv)"
-printf '%s\n' $models $rtl_files $bench_files tb/activity_tb.sv > "$out_dir/rtl.f"
-printf '%s\n' $models "$cell_models" "$netlist" rtl/ilf_pkg.sv $bench_files tb/activity_tb.sv > "$out_dir/netlist.f"
+# List the sources of the RTL runs and of the netlist runs. The netlist takes the kit's cells from the Liberty
+# models, and only the clock gate from its own model.
+macros=$(ls tb/macros/*.sv)
+printf '%s\n' tb/cells/*.sv $macros $rtl_files $bench_files tb/activity_tb.sv > "$out_dir/rtl.f"
+printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.sv $macros "$cell_models" "$netlist" rtl/ilf_pkg.sv $bench_files tb/activity_tb.sv > "$out_dir/netlist.f"
 
 figure() {
   sed -n "s/^FIGURE $1 \([0-9.]*\)$/\1/p" "$2" | tail -1

@@ -4,7 +4,7 @@ set -u -o pipefail
 
 build=build/unit
 mkdir -p "$build"
-cells=tb/cells/ICGx1_ASAP7_75t_R.sv
+cells="$(ls tb/cells/*.sv)"
 only="${1:-}"
 
 # build one bench and run it with each plusargs set
