@@ -1082,6 +1082,9 @@ module keelson_ilf_tb;
     finish_pictures("idle");
     check_after_pictures("idle", 1, picture.ctu_count);
     beats = flt_received;
+
+    // Hold the stream inputs still, as an idle reconstruction stage and parser do
+    sources_quiet = 1;
     repeat (20) @(posedge clk);
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
     repeat (2500) @(posedge clk);
