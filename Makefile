@@ -40,10 +40,10 @@ CHECK_KEY := $(call content_key,scripts/check_floorplan.tcl,$(PLACE_KEY))
 EQUIV_KEY := $(call content_key,$(EQUIVALENCE_INPUTS) $(RTL_FILES),$(PLACE_KEY) $(EQUIVALENCE_VERSION))
 CTS_KEY := $(call content_key,flow/corners.tcl flow/cts.tcl flow/sram_clock.tcl $(SHIFT_SDC),$(PLACE_KEY) $(CTS_OPTIONS))
 GLOBAL_ROUTE_KEY := $(call content_key,flow/global_route.tcl,$(CTS_KEY))
-ROUTE_KEY := $(call content_key,flow/route.tcl flow/edits.tcl,$(GLOBAL_ROUTE_KEY) $(HOLD_PAD_OPTIONS) $(SHIFT_HOLD_OPTIONS))
-FINAL_KEY := $(call content_key,flow/finish.tcl flow/merge_gds.py,$(ROUTE_KEY))
-HANDOFF_KEY := $(call content_key,flow/handoff.tcl,$(FINAL_KEY))
+ROUTE_KEY := $(call content_key,flow/route.tcl flow/edits.tcl,$(GLOBAL_ROUTE_KEY) $(HOLD_PAD_OPTIONS))
 ECO_KEY := $(call content_key,flow/eco.tcl flow/edits.tcl $(wildcard eco/*.tcl),$(ROUTE_KEY) $(HOLD_PAD_OPTIONS))
+FINAL_KEY := $(call content_key,flow/finish.tcl flow/merge_gds.py,$(ECO_KEY))
+HANDOFF_KEY := $(call content_key,flow/handoff.tcl,$(FINAL_KEY))
 
 SYNTH_DONE := $(SYNTH_DIR)/done.$(SYNTH_KEY)
 FLOORPLAN_DONE := $(FLOORPLAN_DIR)/done.$(FLOORPLAN_KEY)
@@ -130,8 +130,8 @@ $(ROUTE_DONE): | $(GLOBAL_ROUTE_DONE)
 	@grep "^route: " $(ROUTE_DIR)/route.log
 	@touch $@
 
-$(FINAL_DONE): | $(ROUTE_DONE)
-	$(call run_stage,finish,$(FINAL_DIR),env TOP=$(TOP) STAGE_DIR=$(FINAL_DIR) FLOW_SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) ROUTED_DB=$(ROUTE_DIR)/$(TOP).odb $(LAYOUT_RUN) flow/finish.tcl)
+$(FINAL_DONE): | $(ECO_DONE)
+	$(call run_stage,finish,$(FINAL_DIR),env TOP=$(TOP) STAGE_DIR=$(FINAL_DIR) FLOW_SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) ROUTED_DB=$(ECO_DIR)/$(TOP).odb $(LAYOUT_RUN) flow/finish.tcl)
 	@env STAGE_DIR=$(FINAL_DIR) TOP=$(TOP) $(KLAYOUT_PYTHON) flow/merge_gds.py > $(FINAL_DIR)/merge_gds.log 2>&1 || (tail -20 $(FINAL_DIR)/merge_gds.log; exit 1)
 	@grep "^finish: \|^gds: " $(FINAL_DIR)/finish.log $(FINAL_DIR)/merge_gds.log
 	@touch $@

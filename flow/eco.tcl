@@ -2,6 +2,7 @@
 source flow/corners.tcl
 source flow/edits.tcl
 
+# Route on a fixed eight threads, as the route stage does
 set_thread_count 8
 read_db $::env(ROUTED_DB)
 set_wire_values
@@ -10,22 +11,9 @@ read_constraints $sdc_file
 add_shift_mode
 set block [ord::get_db_block]
 
-# Parasitics of each corner: sign-off's SPEF where it is newer than the routed database, else a fresh
-# extraction
-set spef_dir build/signoff/$top/parasitics
-foreach {corner signoff_corner} {slow SS fast FF} {
-    set spef $spef_dir/$signoff_corner.spef
-    if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(ROUTED_DB)]} {
-        set spef $stage_dir/$top.spef
-        if {![file exists $spef]} {
-            define_process_corner -ext_model_index 0 X
-            extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-            write_spef $spef
-        }
-    }
-    read_spef -corner $corner $spef
-    read_spef -corner shift_$corner $spef
-    puts "eco: $corner parasitics from $spef"
+# Time both modes on the route stage's extraction
+foreach scene $scenes {
+    read_spef -corner $scene [file dirname $::env(ROUTED_DB)]/$top.spef
 }
 set record [open $stage_dir/eco.txt w]
 record_timing $record "eco: before" before_

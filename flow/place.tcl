@@ -14,14 +14,26 @@ source flow/scan_stitch.tcl
 buffer_ports -buffer_cell $ports_buffer
 global_placement -timing_driven -incremental -density $place_density
 
-# Repair slew, load and fan-out, scan_en's tree among them, and legalize
+# Repair slew, load and fan-out, scan_en's tree among them
 estimate_parasitics -placement
 repair_design
+
+# Repair setup on the placed wires, mostly by sizing and threshold swaps, then legalize
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
 
 # Route globally for congestion and wire estimates
 global_route -verbose -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair setup once more on the global routes, which read the long luma filter paths about 40 ps slower than
+# the placement's estimate, then legalize and route what moved
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
 
 # Report timing at the slow corner

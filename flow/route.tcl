@@ -60,26 +60,26 @@ proc pad_hold {margin options} {
     extract_wires
 }
 
-# Pad the functional hold ends under a few ps, since sign-off's extraction reads hold a few ps worse than
-# the router's
+# Pad the functional hold ends under 10 ps. Sign-off's timing reads hold a few ps worse than the router's, and
+# at 6 ps the scan-input ends of run 007 still missed at FF.
 proc worst_hold {} {
     tcl::mathfunc::min {*}[lmap scene $::scenes { sta::worst_slack -min -scene $scene }]
 }
-set hold_margin 6.0
+set hold_margin 10.0
 puts "route: worst functional hold [format %.1f [worst_hold]] ps on the extracted wires"
 if {[worst_hold] < $hold_margin} {
     pad_hold $hold_margin [tool_options HOLD_PAD_OPTIONS]
 }
 
-# Then repair the shift mode's hold ends that miss, past the same margin where the tool layer's options
-# allow. Shift mode joins only here: its reset bypass and scan ports hold thousands of ends a few ps over
-# zero, and a margin kept on all of them before routing took 16,300 hold buffers (7.7% of the cell area)
-# against 11,000 (5.4%) on the same netlist, where a few dozen ends miss.
+# Then pad the shift mode's hold ends under the same margin. Shift mode joins only here: its reset bypass and
+# scan ports hold thousands of ends a few ps over zero, and a margin kept on all of them before routing took
+# 16,300 hold buffers (7.7% of the cell area) against 11,000 (5.4%) on the same netlist. On the routed wires
+# about 200 ends lie under the margin.
 add_shift_mode
 read_spef $stage_dir/$top.spef
 puts "route: worst hold in both modes [format %.1f [worst_hold]] ps on the extracted wires"
-if {[worst_hold] < 0.0} {
-    pad_hold 0.0 [tool_options SHIFT_HOLD_OPTIONS]
+if {[worst_hold] < $hold_margin} {
+    pad_hold $hold_margin [tool_options HOLD_PAD_OPTIONS]
 }
 
 # Record the final wires
