@@ -9,12 +9,10 @@ LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 LAYOUT_RUN = laypnr -exit
 
 # The layout tool's own options, which the clock tree, route and ECO scripts take from the environment: the
-# tree's skew and slew aims in ps, hold repair that pads only the ends under the margin, and the shift mode's
-# missing hold ends aimed 6 ps past zero
+# tree's skew and slew aims in ps, and hold repair that pads only the ends under the margin
 CTS_OPTIONS := -max_skew 40 -max_slew 60
 HOLD_PAD_OPTIONS := -hold_missed_only
-SHIFT_HOLD_OPTIONS := -hold_beyond 6 -hold_missed_only
-LAYOUT_OPTIONS = CTS_OPTIONS="$(CTS_OPTIONS)" HOLD_PAD_OPTIONS="$(HOLD_PAD_OPTIONS)" SHIFT_HOLD_OPTIONS="$(SHIFT_HOLD_OPTIONS)"
+LAYOUT_OPTIONS = CTS_OPTIONS="$(CTS_OPTIONS)" HOLD_PAD_OPTIONS="$(HOLD_PAD_OPTIONS)"
 
 # Equivalence of the placed netlist with the RTL
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
