@@ -12,7 +12,7 @@ mkdir -p "$out_dir"
 list="$out_dir/four_state.f"
 {
   printf '%s\n' $rtl_files
-  echo tb/cells/ICGx1_ASAP7_75t_R.sv
+  ls tb/cells/*.sv
   ls tb/macros/*.sv
   echo "$bench"
 } > "$list"
