@@ -107,7 +107,7 @@ $(EQUIV_DONE): | $(PLACE_DONE)
 
 # Clock tree, routing, the final layout and the hand-off views. KLayout's Python module merges the GDS.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-.PHONY: cts global-route route gds handoff eco
+.PHONY: cts global-route route gds handoff eco doc-picture
 cts: $(CTS_DONE)
 global-route: $(GLOBAL_ROUTE_DONE)
 route: $(ROUTE_DONE)
@@ -154,10 +154,16 @@ $(ECO_DONE): | $(ROUTE_DONE)
 	@grep "^eco: " $(ECO_DIR)/eco.log
 	@touch $@
 
-# Picture of the placed design, drawn by OpenROAD from the DEF
+# Picture of the placed design, drawn by OpenROAD from the DEF, and the README's picture of the final layout,
+# reduced to 1,000 pixels and 128 colours
 picture: | $(PLACE_DONE)
 	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DIR)/$(TOP).def PICTURE=$(PLACE_DIR)/$(TOP).png openroad -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 	@echo "picture: $(PLACE_DIR)/$(TOP).png"
+
+doc-picture: | $(FINAL_DONE)
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE=$(FINAL_DIR)/$(TOP).png openroad -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+	@convert $(FINAL_DIR)/$(TOP).png -resize 1000x -colors 128 doc/images/layout.png
+	@echo "picture: doc/images/layout.png"
 
 # Landing checks: unit benches, sign-off's function checks, the flow through placement with its checks and
 # equivalence, and sign-off's early check of the placed design

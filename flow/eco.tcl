@@ -32,7 +32,28 @@ foreach edit $edits {
 }
 if {![llength $edits]} {
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 10 {*}[tool_options HOLD_PAD_OPTIONS]
+
+    # Pad the SRAM inputs to 25 ps of hold in the router's timing, 15 ps more than other ends, by raising the
+    # hold uncertainty on the SRAM clock pins for this repair alone. Sign-off's extraction puts the SRAM clock
+    # chains later and the data earlier at FF than the router's: an SRAM input that the router put at +11.1 ps
+    # missed by 4.4 ps in run 011.
+    set sram_clock_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend sram_clock_pins [get_pins [$inst getName]/clk]
+        }
+    }
+    foreach mode {func shift} {
+        set_mode $mode
+        set_clock_uncertainty -hold 23 $sram_clock_pins
+    }
+    set_mode func
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 10 {*}[tool_options HOLD_PAD_OPTIONS]
+    foreach mode {func shift} {
+        set_mode $mode
+        set_clock_uncertainty -hold 8 $sram_clock_pins
+    }
+    set_mode func
 }
 
 # Legalize only new and resized cells
