@@ -196,7 +196,8 @@ which cover widths of 136 to 320 and heights of 64 to 192 with partial units
 at the right and bottom edges, and with ``sao``, ``slices``, ``wide``,
 ``edges``, ``core_reset`` and ``apb_reset`` at seeds 1 to 12. All of those
 runs pass. The faults that a case showed are B1 and B2, both in the APB
-crossing.
+crossing. B3 was found by the sign-off command's crossing check on the
+layout, not by a case.
 
 .. list-table::
    :header-rows: 1
@@ -256,3 +257,16 @@ crossing.
      - Fixed as proposed. The run ``apb_reset`` with ``+core_period_ns=27``
        covers it, and the APB unit bench repeats it at clock periods of
        0.7 to 40 ns
+   * - B3
+     - Functional mode, ``test_mode`` held at 0. Synthesis mapped the reset
+       synchronizer's bypass select to an OA222 whose third term, the
+       consensus of the other two, joins the raw ``rst_n`` with the
+       synchronized reset. With ``test_mode`` at 0 that term still passes
+       ``rst_n``, so the structure lets the raw reset reach 2,908 ends
+       beside the synchronizer, clock-gate enables among them. Logically the
+       term never changes the output, and the bench runs pass, but the
+       crossing check of run 007 failed on it
+     - Low
+     - Build the select from library cells in ``ilf_reset_sync``: an AO22
+       whose bypass term ``test_mode`` = 0 closes, and two inverters
+     - Fixed. The crossing check passes in runs 011 and 013

@@ -183,7 +183,12 @@ budget takes these SRAM powers from the requirement:
 The standard-cell power comes from the workload run of the testbench. The
 idle figure comes from its idle run, over the window between the printed
 ``idle_start_ns`` and ``idle_end_ns``, with the clock running and no CTU in
-flight. The idle standard-cell power must be at most 15% of the workload
+flight. In that window ``rec_valid`` and ``cdat_valid`` are 0 and the data
+inputs keep their last values, as an idle reconstruction stage and parser
+leave them. Data that keeps changing on idle inputs reaches the input
+buffers and hold buffers of 208 inputs before any register can ignore it,
+and added about 1.2 mW to the idle figure of 3.74 mW measured after run
+007. The idle standard-cell power must be at most 15% of the workload
 figure. The SRAMs are the kit's abstract models with a typical view only, so
 every power and timing figure that involves them is an estimate.
 

@@ -26,7 +26,7 @@ Clock at SS / FF                      arrivals 216.4 to 319.1 ps / 143.5 to
 Final                                 122,228 cells, 17,341 um2
 ====================================  =============================================
 
-Placement misses the issue's target of -50 ps by 50 ps. The post-tree repair
+Placement misses the target of -50 ps by 50 ps. The post-tree repair
 closes setup at SS, so the placed figure was accepted for this pass. The
 clock spread at SS is 22.7 ps over the 80 ps target, and the latest arrival
 is 319.1 ps, inside the 350 ps cap.

@@ -13,14 +13,16 @@ the figure.
 RTL freeze
 ----------
 
-The RTL is frozen at commit fa3f93f, the RTL of runs 006 and 007: every
-bench run passes on it, coverage is 99.5% of lines and 98.6% of branches,
-and the layout routes clean. It synthesizes to 88,699 cells and 13,175 um2,
-which with the 48,074 um2 of SRAMs gives a core of 427.68 x 267.84 um at 53%
-and 1.6:1, and a die of 432.0 x 272.16 um. A later change of the RTL needs a
-reason from a report, a review or a failing test, recorded here with the run
-that shows it. The known reasons are the CTU period (run 004) and the reset
-crossing (run 007).
+The RTL was frozen at commit fa3f93f, the RTL of runs 006 and 007: every
+bench run passed on it, coverage was 99.5% of lines and 98.6% of branches,
+and the layout routed clean. A later change of the RTL needs a reason from a
+report, a review or a failing test, recorded here with the run that shows
+it. One change has been made since, for the reset crossing that run 007
+failed: commit ba9d151 builds the reset synchronizer's test-mode bypass from
+library cells, and the RTL is now frozen there. It synthesizes to 88,104
+cells and 13,130 um2 (run 010), and the core stays at 427.68 x 267.84 um and
+the die at 432.0 x 272.16 um. The CTU period (run 004) remains a known
+reason for a later change.
 
 Table of runs
 -------------
@@ -125,3 +127,46 @@ something, a record named after its number and subject.
      - n/a
      - n/a
      - `007_signoff.rst <007_signoff.rst>`__
+   * - 009
+     - 2026-12-20
+     - Placement with setup repair on the placed wires and the global
+       routes
+     - -19.0 ps (est.)
+     - -66.5 ps (est.)
+     - +30.8 ps (est.)
+     - 0
+     - n/a
+     - 15,537 um2
+     - `009_placement_repair.rst <009_placement_repair.rst>`__
+   * - 010
+     - 2026-12-20
+     - Synthesis to GDS on commit 2a350d5: library-cell reset bypass,
+       M8 and M9 mesh at 21.6 um, hold margin of 10 ps
+     - +27.6 ps (est.)
+     - 0 (est.)
+     - +10.1 ps at FF (est.)
+     - 0
+     - 0 router markers
+     - 16,676 um2
+     - `010_flow.rst <010_flow.rst>`__
+   * - 011
+     - 2026-12-20
+     - Whole sign-off run on run 010, stopped after 26 checks
+     - see record
+     - see record
+     - -4.4 ps at FF (est.)
+     - n/a
+     - n/a
+     - n/a
+     - `011_signoff_partial.rst <011_signoff_partial.rst>`__
+   * - 012
+     - 2026-12-20
+     - ECO stage on run 010 with a 25 ps SRAM hold margin, and sign-off's
+       slack check
+     - +38.6 ps (est.)
+     - 0 (est.)
+     - +7.6 ps at FF (est.)
+     - n/a
+     - 0 router markers
+     - 16,702 um2
+     - `012_sram_hold_eco.rst <012_sram_hold_eco.rst>`__
