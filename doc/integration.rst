@@ -13,8 +13,9 @@ Outline and pins
 
 The block is a 1.6:1 rectangle. Its size is set at synthesis as
 (macro area + cell area) / 0.53, which gives a core of 427.68 x 267.84 um and
-a die of 432.0 x 272.16 um for the frozen RTL. Signals are routed on M1 to M7. M8 and M9 carry the power mesh,
-and the supply pins ``VDD`` and ``VSS`` are its M9 straps. The LEF gives the
+a die of 432.0 x 272.16 um for the frozen RTL. Signals are routed on M1 to
+M7. M8 and M9 carry the power mesh at a pitch of 21.6 um, and the supply
+pins ``VDD`` and ``VSS`` are its M9 straps. The LEF gives the
 final outline and each pin's layer and position.
 
 .. list-table::
@@ -198,18 +199,18 @@ Figures
 The figures below come from the runs recorded in ``runs/``. Timing and power
 rest on the SRAMs' typical-only views and are estimates.
 
-=================================  ==================================  ==============================
+=================================  ==================================  ===================================
 Figure                             Target or estimate                  Measured
-=================================  ==================================  ==============================
-Cells                              About 50,000 (estimate)             88,699 synthesized (run 006)
-Core outline                       53% at 1.6:1                        427.68 x 267.84 um (run 006)
-Cycles per CTU, worst-case coding  4,000 or fewer                      8,823 (run 004)
-``clk`` insertion delay            350 ps or less, every corner        319.1 ps at SS (run 006)
-Clock skew, flops and SRAM pins    80 ps or less, every corner         67.4 ps at SS (run 006)   
-Cell power, workload               No limit                            19.4 mW of 172.0 mW (run 007)
-Idle cell power                    15% of the workload figure or less  19.47% (later layout)
-Static IR drop                     3% of each rail or less             3.73% (run 007)
-=================================  ==================================  ==============================
+=================================  ==================================  ===================================
+Cells                              About 50,000 (estimate)             88,104 synthesized (run 010)
+Core outline                       53% at 1.6:1                        427.68 x 267.84 um (run 010)
+Cycles per CTU, worst-case coding  4,000 or fewer                      8,823 (runs 004 and 013)
+``clk`` insertion delay            350 ps or less, every corner        310.9 ps at SS (run 012)
+Clock skew, flops and SRAM pins    80 ps or less, every corner         63.1 ps at SS (run 012)
+Cell power, workload               No limit                            19.4 mW of 172.0 mW (run 013)
+Idle cell power                    15% of the workload figure or less  11.26%, 2.18 of 19.35 mW (run 012)
+Static IR drop                     3% of each rail or less             2.31% VDD, 2.16% VSS (run 013)
+=================================  ==================================  ===================================
 
 Hand-off views
 --------------

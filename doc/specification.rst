@@ -774,9 +774,10 @@ pin for the hand-off.
 Power grid
 ----------
 
-The standard-cell rails are on M1 and M2, with via stacks up to a mesh on M8
-and M9. A macro grid from M5 lands on each SRAM's M4 supply stripes. The
-block's supply pins are its M9 straps.
+The standard-cell rails are on M1 and M2, with straps on M5 to M7 and via
+stacks up to a mesh on M8 and M9 at a pitch of 21.6 um. A macro grid from M5
+lands on each SRAM's M4 supply stripes. The block's supply pins are its M9
+straps, 20 for each rail.
 
 Static IR drop must stay within 3% of each rail, VDD and VSS alike. At the
 SS supply of 0.63 V that is 18.9 mV. The sign-off analysis takes the typical
@@ -794,8 +795,10 @@ Total             20               95          150.8 in all
 ================  =====  ========  ==========  =================
 
 The north row of macros draws 38 mW, the south row 42 mW and the coding-data
-column 15 mW. The standard cells add the power of the workload run, which is
-not yet measured. The M9 straps are the block's supply pins and are fed along
+column 15 mW. The standard cells add 19.4 mW on the workload run (run 013).
+With a mesh pitch of 43.2 um the working-buffer SRAMs at the east edge lay
+about 25 um from the nearest M9 strap and dropped 3.7% (run 007). At 21.6 um
+the worst drop is 2.31% on VDD and 2.16% on VSS (run 013). The M9 straps are the block's supply pins and are fed along
 their whole length, so most current flows straight down the via stacks, and
 the drop that remains is set by the macro grids and by the rails between
 straps. In the SoC the drop of its own grid down to these straps adds to the

@@ -2,7 +2,9 @@ Runs
 ====
 
 The table lists the numbered runs of the design in the order in which they
-were made. A run that decided something, or failed, has a record beside this
+were made. ``signoff.csv`` holds the main figures of the last whole sign-off
+run, written by the sign-off command's ``--record`` option in run 013, and
+is not edited by hand. A run that decided something, or failed, has a record beside this
 file with its lines, its diagnosis and what followed.
 
 The SRAMs have abstract models with a typical view only, so every setup and
@@ -170,3 +172,14 @@ something, a record named after its number and subject.
      - 0 router markers
      - 16,702 um2
      - `012_sram_hold_eco.rst <012_sram_hold_eco.rst>`__
+   * - 013
+     - 2026-12-21
+     - Whole sign-off run on run 012: SIGNOFF OPEN, 27 checks pass, the
+       CTU period open
+     - +38.6 ps (est.)
+     - 0 (est.)
+     - +7.6 ps at FF (est.)
+     - n/a
+     - 0 router markers, 0 DRC faults in 247 of 1,232 windows
+     - 16,702 um2
+     - `013_signoff.rst <013_signoff.rst>`__

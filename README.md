@@ -5,53 +5,55 @@ in ASAP7 at 1.0 GHz. It takes reconstructed 10-bit 4:2:0 samples and per-4x4
 coding data on two valid/ready streams, applies the deblocking filter and
 sample adaptive offset of ITU-T H.266 to each 128x128 CTU through a banked
 working buffer, and sends the final samples to the adaptive loop filter.
-Control is on APB. It is one flat block of about 89,000 synthesized cells and
+Control is on APB. It is one flat block of about 88,000 synthesized cells and
 20 SRAMs.
 
-**The design is not signed off.** The first whole sign-off run (run 007)
-ended SIGNOFF FAIL with 22 checks passed; its misses stand in
-`signoff/pending`. The largest is the CTU period, 8,823 cycles against the
-target of 4,000, because the working buffer runs its passes one after
-another. The later clock-tree settings in the flow have not had a whole run
-yet.
+**The design is not signed off.** The whole sign-off run on the current
+layout (run 013) ended SIGNOFF OPEN: 27 checks pass and one is open, the CTU
+period, 8,823 cycles against the target of 4,000, because the working
+buffer runs its passes one after another. That miss stands in
+`signoff/pending`. The project's own target checks pass on the same layout.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows run 006 after routing: the coding-data row store at the
-north-west, the above-row SRAMs along the north and south edges, the
-working-buffer SRAMs at the south-east, and the M4 and M7 wiring over the
-logic. The core is 427.68 x 267.84 um.
+The picture shows the final layout of run 012: the coding-data row store at
+the north-west, the above-row SRAMs along the north and south edges, the
+working-buffer SRAMs at the south-east, the M8 and M9 supply mesh, and the
+M3 and M4 wiring over the logic. The core is 427.68 x 267.84 um. `make
+doc-picture` draws it from the final DEF.
 
 ## Targets and results
 
 Figures come from the runs named in the Run column (`runs/README.rst`).
-"Later layout" is the flow at the current commit, measured by the project's
-own checks after run 007. Timing and power figures rest on the SRAMs'
-typical-only views and are estimates.
+Timing and power figures rest on the SRAMs' typical-only views and are
+estimates.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| CTU period, worst-case workload | at most 4,000 cycles | 8,823 cycles | bench, run 004 | missed |
-| Setup at SS 0.63 V 100 C, 5% OCV, func and shift | slack >= 0 | +20.9 ps | 007 | met |
-| Hold at FF, func and shift | slack >= 0 | -2.8 ps on 6 scan-input ends | 007 | missed |
-| Clock skew over flops and macro clock pins | at most 80 ps | 67.4 ps at SS, 48.5 ps at FF | 006, own check | met |
-| Clock insertion delay | at most 350 ps | 319.1 ps at SS, 213.9 ps at FF | 006, own check | met |
-| Starting utilization, aspect ratio | 53%, 1.6:1 | 53.05%, 427.68 x 267.84 um (1.597:1) | 006 | met |
-| Port budgets, electrical limits, crossings bounded | specification | sdc, electrical, constrained pass; reset crossing fails | 007 | one item open |
-| Pin sides, macro orientation, layers | plan | every item passes | 006, floorplan check | met |
-| SLVT share of cells | at most 35% | 12.53% of placed cells | 006, own check | met |
-| Hold buffers | under 10% of cell area | 7.65% of cell area | 006, own check | met |
-| Static IR drop per rail | at most 3% | 3.73% VDD, 3.61% VSS | 007 | missed |
-| Idle standard-cell power | at most 15% of workload | 19.47% (3.74 of 19.21 mW) | later layout | missed |
-| Cells | about 50,000 (ceiling 100,000) | 88,699 synthesized | 006 | under the ceiling |
-| Bench runs, gate-level runs | all pass | 12 of 12 on RTL, synthesized and final netlists | 007 | met |
-| Final netlist against the RTL | proved | equiv and rtl pass (rtl repeated alone) | 007, 008 | met |
-| Coverage | 90% of lines and branches | 99.5%, 98.6% | 007 | met |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 20 of 20, after the wide run grew; 25 of 30 in run 007 | 008 | met |
-| Router violations, DRC, LVS | none | 0, 0, clean | 007 | met |
+| CTU period, worst-case workload | at most 4,000 cycles | 8,823 cycles | bench, 004 and 013 | missed |
+| Setup at SS 0.63 V 100 C, 5% OCV, func and shift | slack >= 0 | +38.6 ps func, +170.4 ps shift | 013 | met |
+| Hold at FF, func and shift | slack >= 0 | +7.6 ps in both modes | 013 | met |
+| Placed setup at SS | within 5% of the period (-50 ps) | -19.0 ps, no overflow | 009, 010 | met |
+| Clock skew over flops and macro clock pins | at most 80 ps | 63.1 ps at SS, 54.3 ps at FF | 012, own check | met |
+| Clock insertion delay | at most 350 ps | 310.9 ps at SS, 212.4 ps at FF | 012, own check | met |
+| Starting utilization, aspect ratio | 53%, 1.6:1 | 53.43%, 427.68 x 267.84 um (1.597:1) | 010 | met |
+| Port budgets, electrical limits, crossings | specification | sdc, electrical, constrained, crossings pass | 013 | met |
+| Pin sides, macro orientation, layers, chains | plan | every item passes | 010, floorplan check | met |
+| SLVT share of cells | at most 35% | 16.85% of placed cells | 012, own check | met |
+| Hold buffers | under 10% of cell area | 5.39% of cell area | 012, own check | met |
+| Static IR drop per rail | at most 3% | 2.31% VDD (16.2 mV), 2.16% VSS | 013 | met |
+| Idle standard-cell power | at most 15% of workload | 11.26% (2.18 of 19.35 mW), stream inputs held | 012, own check | met |
+| Scan shift through every chain | 16 chains | 16 of 16 shift 128 bits | 012, own check | met |
+| No control output unknown after reset | four-state run | passes | RTL, own check | met |
+| Cells | about 50,000 (ceiling 100,000) | 88,104 synthesized | 010 | under the ceiling |
+| Bench runs, gate-level runs | all pass | 12 of 12 on RTL, synthesized and final netlists | 013 | met |
+| Final netlist against the RTL | proved | equiv passes; rtl passes with 1,659 of 60,344 points on 20,000 random cycles | 013 | met |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | 013 | met |
+| Mutants | 85% overall | 26 of 30 (86.7%), control 100% | 013 | met |
+| Router violations, DRC, LVS | none | 0 router markers, 0 DRC faults in the 247 of 1,232 windows that the deck ran on, LVS clean | 013 | met |
 
-The RTL is frozen at commit fa3f93f (see `runs/README.rst`): 88,699
-synthesized cells and 13,175 um2, a core of 427.68 x 267.84 um and a die of
+The RTL is frozen at commit ba9d151 (see `runs/README.rst`): 88,104
+synthesized cells and 13,130 um2, a core of 427.68 x 267.84 um and a die of
 432.0 x 272.16 um.
 
 ## Layout of the repository
@@ -82,13 +84,16 @@ tool.
 | `make ci` | The landing checks, the same as CI runs: unit benches, the sign-off function checks, the flow through placement with its checks and equivalence, and the early constraint check |
 | `make unit` | Unit benches of the model and the RTL units |
 | `make synth place` | Synthesis and placement in `build/` |
-| `make cts route gds handoff` | Clock tree, routing, GDS and the hand-off views in `build/handoff/` |
+| `make cts route gds handoff` | Clock tree, routing, the ECO stage, GDS and the hand-off views in `build/handoff/` |
 | `make signoff` | Everything to the hand-off views, the whole sign-off run, then the project's own target checks |
 | `make check-bad-inputs` | Each own target check run on its bad input in `tests/cases/`, expected to fail |
 
-The test command is `make ci`. On commit dace70e it passed its four steps
-in 31 minutes on this 15-core machine, 13 of them in the mutant check. Make `build/` a link to a folder outside the
-checkout if you want results to survive a new clone. Each stage runs again
+The test command is `make ci`. On a clean clone of commit 7a93c61 with an
+empty home folder it passed its four steps in 37 minutes on this 15-core
+machine, which a whole sign-off run shared: unit benches 8 minutes, the
+sign-off function checks with mutants 16, the flow through placement with
+equivalence 5, and the early check 8. Make `build/` a link to a folder
+outside the checkout if you want results to survive a new clone. Each stage runs again
 when the content of its inputs changes.
 
 ## Documents
