@@ -69,6 +69,10 @@ SRAMs are black boxes with no layout. Four mutants survived:
 - ``rtl/ilf_buf_pass.sv:257``, a position bit inverted while the pass
   engine is not generating.
 
-They need better tests. The second needs a run in test mode, which the
-top-level bench does not have. The run was made while other jobs shared the
+They need better tests. The second changes only when the core leaves a
+reset in test mode: the bypass then keeps the reset for the two cycles of
+the synchronizer after ``rst_n`` rises. A core reset clears
+``CONTROL.ENABLE``, so no port shows those two cycles before an APB write
+can enable the core again. Catching it needs a test-mode run that observes
+the reset inside the block, which the top-level bench cannot do. The run was made while other jobs shared the
 machine, which slowed the DRC windows and the mutants.
