@@ -74,5 +74,10 @@ reset in test mode: the bypass then keeps the reset for the two cycles of
 the synchronizer after ``rst_n`` rises. A core reset clears
 ``CONTROL.ENABLE``, so no port shows those two cycles before an APB write
 can enable the core again. Catching it needs a test-mode run that observes
-the reset inside the block, which the top-level bench cannot do. The run was made while other jobs shared the
+the reset inside the block, which the top-level bench cannot do. The unit
+bench ``reset_sync_tb``, added after this run, drives the synchronizer in
+both modes. On a copy of ``ilf_reset_sync`` with this mutant it fails
+("test mode, just after release: reset_out is 1, expected 0"). The sign-off
+command's mutant check runs only the top-level bench, so its count of 26 of
+30 stays. The run was made while other jobs shared the
 machine, which slowed the DRC windows and the mutants.

@@ -43,6 +43,7 @@ run_bench chroma chroma_filter_tb "$cells rtl/ilf_pkg.sv rtl/ilf_filter_pkg.sv m
 run_bench bs boundary_strength_tb "$cells rtl/ilf_pkg.sv rtl/ilf_bs_pkg.sv rtl/ilf_bs_compare.sv rtl/ilf_bs_rules.sv rtl/ilf_boundary_strength.sv rtl/ilf_clock_gate.sv rtl/ilf_sram_2048x39.sv tb/macros/fakeram7_2048x39.sv model/ilf_model_pkg.sv tb/unit/boundary_strength_tb.sv" "" "+test=mixed +seed=1" "+test=wide +seed=1" || failed=1
 run_bench sao sao_tb "$cells rtl/ilf_pkg.sv model/ilf_model_pkg.sv rtl/ilf_clock_gate.sv rtl/ilf_sao.sv tb/unit/sao_tb.sv" "" "+seed=1" || failed=1
 run_bench apb apb_tb "$cells rtl/ilf_pkg.sv rtl/ilf_clock_gate.sv rtl/ilf_sync.sv rtl/ilf_reset_sync.sv rtl/ilf_apb_bridge.sv rtl/ilf_registers.sv tb/unit/apb_tb.sv" "" "+seed=1" || failed=1
+run_bench reset_sync reset_sync_tb "$cells rtl/ilf_reset_sync.sv tb/unit/reset_sync_tb.sv" "" "" || failed=1
 
 [ "$failed" -eq 0 ] && echo "unit: all benches passed" || echo "unit: some benches FAILED"
 exit $failed
