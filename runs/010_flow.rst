@@ -34,8 +34,8 @@ Placement                       setup -19.0 ps, TNS -66.5 ps, hold +30.8 ps,
 Clock tree and repair           setup +1.3 ps, hold +5.5 ps at FF
 Global route and repair         setup +14.9 ps, hold +5.1 ps at FF, no
                                 overflow, no antenna fault
-Routing                         functional hold -2.5 ps before padding; after
-                                padding setup +27.6 ps at SS, hold +10.1 ps
+Routing                         functional hold -2.5 ps before padding, and
+                                after it setup +27.6 ps at SS, hold +10.1 ps
                                 at FF in both modes, 0 router markers
 ECO stage                       no end under its margins, no cell changed
 Final                           113,400 cells, 16,676 um2

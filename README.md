@@ -47,7 +47,7 @@ estimates.
 | No control output unknown after reset | four-state run | passes | RTL, own check | met |
 | Cells | about 50,000 (ceiling 100,000) | 88,104 synthesized | 010 | under the ceiling |
 | Bench runs, gate-level runs | all pass | 12 of 12 on RTL, synthesized and final netlists | 013 | met |
-| Final netlist against the RTL | proved | equiv passes; rtl passes with 1,659 of 60,344 points on 20,000 random cycles | 013 | met |
+| Final netlist against the RTL | proved | equiv passes, and rtl passes with 1,659 of 60,344 points on 20,000 random cycles | 013 | met |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | 013 | met |
 | Mutants | 85% overall | 26 of 30 (86.7%), control 100% | 013 | met |
 | Router violations, DRC, LVS | none | 0 router markers, 0 DRC faults in the 247 of 1,232 windows that the deck ran on, LVS clean | 013 | met |
