@@ -77,3 +77,8 @@ check-bad-inputs: $(CELL_MODELS)
 	$(call expect_fail,scan_shift_bad,$(BAD_DIR),env NETLIST=tests/cases/scan_shift_bad.v TOP=keelson_ilf OUT_DIR=$(BAD_DIR)/scan CELL_MODELS=$(CELL_MODELS) scripts/scan_sim.sh)
 	$(call expect_fail,four_state_bad,$(BAD_DIR),env OUT_DIR=$(BAD_DIR)/four_state RTL_FILES=tests/cases/four_state_bad.sv $(FOUR_STATE_RUN))
 	@echo "check-bad-inputs: every check failed its bad input"
+
+# Each working-buffer assertion once on a broken copy of the RTL, then the unbroken copy without a message
+.PHONY: assertion-checks
+assertion-checks:
+	scripts/assertion_checks.sh
