@@ -88,13 +88,24 @@ tool.
 | `make signoff` | Everything to the hand-off views, the whole sign-off run, then the project's own target checks |
 | `make check-bad-inputs` | Each own target check run on its bad input in `tests/cases/`, expected to fail |
 
-The test command is `make ci`. On a clean clone of commit 7a93c61 with an
-empty home folder it passed its four steps in 37 minutes on this 15-core
-machine, which a whole sign-off run shared: unit benches 8 minutes, the
-sign-off function checks with mutants 16, the flow through placement with
-equivalence 5, and the early check 8. Make `build/` a link to a folder
-outside the checkout if you want results to survive a new clone. Each stage runs again
-when the content of its inputs changes.
+The test command is `make ci`. It runs three chains of steps side by side.
+The first builds and runs the unit benches, two at a time. The second runs
+the sign-off function checks with coverage and mutants. The third runs the
+flow through placement with the floorplan check and equivalence, and then
+the early check of the placed DEF. The unit benches and the flow use four
+threads each, and sign-off sets its own. The lines of each step are printed
+as they come, prefixed with the step's name, and a failed step fails the
+run. Every step's log is printed whole at the end and kept in `build/ci/`.
+
+On a clean clone of commit 110acf1 with an empty home folder the run passed
+in 19 minutes on this 15-core machine. Other layout and simulation runs
+shared the machine, so the times are approximate: unit benches 4 minutes,
+flow 7, early check 10, and sign-off function checks 19. The mutants take
+nearly all of the function checks' time and set the length of the run.
+
+Make `build/` a link to a folder outside the checkout if you want results to
+survive a new clone. Each stage runs again when the content of its inputs
+changes.
 
 ## Documents
 
