@@ -7,9 +7,10 @@ test=${TEST:?TEST is not set}
 log=${LOG:?LOG is not set}
 saif=${SAIF:-}
 from_ps=${FROM_PS:-0}
+plusargs=(${PLUSARGS:-})
 
 # Start registers at zero, as the sign-off bench's netlist runs start from known values
-options=(-f "$list" --top activity_tb --timescale 1ns/1ps --x-initial 0 --threads 4 --build-threads 4 "+test=$test")
+options=(-f "$list" --top activity_tb --timescale 1ns/1ps --x-initial 0 --threads 4 --build-threads 4 "+test=$test" "${plusargs[@]}")
 if [ -n "$saif" ]; then
   options+=(--activity "$saif.raw" --activity-scope activity_tb.bench.dut --activity-from "$from_ps")
 fi
