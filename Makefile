@@ -43,7 +43,7 @@ GLOBAL_ROUTE_KEY := $(call content_key,flow/global_route.tcl,$(CTS_KEY))
 ROUTE_KEY := $(call content_key,flow/route.tcl flow/edits.tcl,$(GLOBAL_ROUTE_KEY) $(HOLD_PAD_OPTIONS))
 ECO_KEY := $(call content_key,flow/eco.tcl flow/edits.tcl $(wildcard eco/*.tcl),$(ROUTE_KEY) $(HOLD_PAD_OPTIONS))
 FINAL_KEY := $(call content_key,flow/finish.tcl flow/merge_gds.py,$(ECO_KEY))
-HANDOFF_KEY := $(call content_key,flow/handoff.tcl,$(FINAL_KEY))
+HANDOFF_KEY := $(call content_key,flow/handoff.tcl $(FLOW_SDC) $(SHIFT_SDC),$(FINAL_KEY))
 
 SYNTH_DONE := $(SYNTH_DIR)/done.$(SYNTH_KEY)
 FLOORPLAN_DONE := $(FLOORPLAN_DIR)/done.$(FLOORPLAN_KEY)
@@ -140,12 +140,14 @@ $(HANDOFF_DONE): | $(FINAL_DONE)
 	@echo "handoff: started"
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@for corner in slow fast; do \
-	    echo "handoff: $$corner corner"; \
-	    env TOP=$(TOP) STAGE_DIR=$(HANDOFF_DIR) FLOW_SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) FINAL_DIR=$(FINAL_DIR) CORNER=$$corner \
-	        $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	    for view in timing func shift; do \
+	        log=$(HANDOFF_DIR)/handoff_$${corner}_$$view.log; \
+	        env TOP=$(TOP) STAGE_DIR=$(HANDOFF_DIR) FLOW_SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) FINAL_DIR=$(FINAL_DIR) CORNER=$$corner VIEW=$$view \
+	            $(LAYOUT_RUN) flow/handoff.tcl > $$log 2>&1 || { tail -20 $$log; echo "handoff: FAILED, log $$log"; exit 1; }; \
+	        grep "^handoff: " $$log; \
+	    done; \
 	done
 	@cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(HANDOFF_DIR)/
-	@cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(HANDOFF_DIR)/
 	@echo "handoff: done, views in $(HANDOFF_DIR):" $$(cd $(HANDOFF_DIR) && ls *.gds *.lef *.v *.spef *.lib *.sdc)
 	@touch $@
 
