@@ -2,21 +2,25 @@ Keelson-ILF integration notes
 =============================
 
 Keelson-ILF is a flat hard block in ASAP7 that sits between reconstruction and
-the adaptive loop filter. It runs on the 1.0 GHz decoder pipeline clock, takes
-its configuration over APB at 100 MHz, and filters one 128x128 CTU in at most
-4,000 core cycles. These notes give what you need to place it in the SoC and
-time it. "Keelson-ILF interface" gives the ports, stream formats, output order
-and registers, and "Keelson-ILF specification" gives the design.
+the adaptive loop filter. It runs on the 1.0 GHz decoder pipeline clock and
+takes its configuration over APB at 100 MHz. The specification's target is
+one 128x128 CTU in at most 4,000 core cycles. The workload run of the
+testbench measured 8,823 cycles a CTU (runs 004 and 013), so the block does
+not meet that target. At 1.0 GHz that is about 56 pictures a second at
+7680x4320, against the 120 of the target. These notes give what you need to
+place it in the SoC and time it. "Keelson-ILF interface" gives the ports,
+stream formats, output order and registers, and "Keelson-ILF specification"
+gives the design.
 
 Outline and pins
 ----------------
 
 The block is a 1.6:1 rectangle. Its size is set at synthesis as
 (macro area + cell area) / 0.53, which gives a core of 427.68 x 267.84 um and
-a die of 432.0 x 272.16 um for the frozen RTL. Signals are routed on M1 to
-M7. M8 and M9 carry the power mesh at a pitch of 21.6 um, and the supply
-pins ``VDD`` and ``VSS`` are its M9 straps. The LEF gives the
-final outline and each pin's layer and position.
+a die of 432.0 x 272.16 um for the frozen RTL (run 010). Signals are routed
+on M1 to M7. M8 and M9 carry the power mesh at a pitch of 21.6 um, and the
+supply pins ``VDD`` and ``VSS`` are its M9 straps. The LEF gives the final
+outline and each pin's layer and position.
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +63,9 @@ The block builds its own clock trees. From the ``clk`` pin to every flop and
 SRAM clock pin, the insertion delay is at most 350 ps, like the other decoder
 blocks, and the skew is at most 80 ps, at every corner. Balance the SoC tree
 to the block's measured insertion delay, which the hand-off reports. The
-SRAM clock pins are clocked up to about 30 ps ahead of the flops that drive
-them, on purpose, to help their hold.
+SRAM clock pins are clocked ahead of the flops that drive them, on purpose,
+to help their hold. At SS their late arrival lies between 44 ps before and
+10 ps after the mean arrival at the flops (run 013).
 
 ``clk`` and ``pclk`` need no phase relation. Every path between them passes a
 synchronizer or a held register inside the block. Both clocks must run while
@@ -94,9 +99,10 @@ Streams
 -------
 
 The three streams follow the valid and ready rules of "Keelson-ILF
-interface", section Ports. At one CTU in 4,000 cycles, the sample input and
-the output each carry 3,072 beats a CTU and the coding input 1,026 beats,
-which keeps them busy in 77% and 26% of the cycles.
+interface", section Ports. The sample input and the output each carry 3,072
+beats a CTU and the coding input 1,026 beats. At the measured 8,823 cycles a
+CTU (run 004) that keeps them busy in 35% and 12% of the cycles. At the
+target's 4,000 cycles they would be busy in 77% and 26%.
 
 The block joins each sample tile with the coding data of its 4x4 blocks, so
 the sample and coding streams of a CTU must progress together, and the block
@@ -184,14 +190,30 @@ budget takes these SRAM powers from the requirement:
 The standard-cell power comes from the workload run of the testbench. The
 idle figure comes from its idle run, over the window between the printed
 ``idle_start_ns`` and ``idle_end_ns``, with the clock running and no CTU in
-flight. In that window ``rec_valid`` and ``cdat_valid`` are 0 and the data
-inputs keep their last values, as an idle reconstruction stage and parser
-leave them. Data that keeps changing on idle inputs reaches the input
-buffers and hold buffers of 208 inputs before any register can ignore it,
-and added about 1.2 mW to the idle figure of 3.74 mW measured after run
-007. The idle standard-cell power must be at most 15% of the workload
-figure. The SRAMs are the kit's abstract models with a typical view only, so
-every power and timing figure that involves them is an estimate.
+flight. In that window ``rec_valid`` and ``cdat_valid`` are 0. The idle
+standard-cell power must be at most 15% of the workload figure.
+
+The idle figure holds only if the sources keep ``rec_data`` and
+``cdat_data`` still while ``rec_valid`` and ``cdat_valid`` are 0, as an idle
+reconstruction stage and parser do when they leave their outputs as they
+are. Data that changes on idle inputs switches the input buffers and hold
+buffers of the 208 data inputs, and the logic ahead of their first
+registers, before any register can ignore it. The table gives both cases on
+the final layout of run 012, against the same workload figure of 19.35 mW.
+
+=====================================  ===============  ==============  =====
+Data inputs while valid is 0           Idle cell power  Share           Run
+=====================================  ===============  ==============  =====
+Held still (the idle check's setting)  2.18 mW          11.26%, met     013
+Random data every cycle                3.99 mW          20.63%, missed  014
+=====================================  ===============  ==============  =====
+
+If your sources can't hold their data while valid is 0, the block misses the
+specification's idle limit. The activity testbench chooses the case with
+``+idle_inputs=held``, its default, or ``+idle_inputs=random``.
+
+The SRAMs are the kit's abstract models with a typical view only, so every
+power and timing figure that involves them is an estimate.
 
 Figures
 -------
@@ -204,11 +226,12 @@ Figure                             Target or estimate                  Measured
 =================================  ==================================  ===================================
 Cells                              About 50,000 (estimate)             88,104 synthesized (run 010)
 Core outline                       53% at 1.6:1                        427.68 x 267.84 um (run 010)
-Cycles per CTU, worst-case coding  4,000 or fewer                      8,823 (runs 004 and 013)
+Cycles per CTU, worst-case coding  4,000 or fewer                      8,823, not met (runs 004, 013)
 ``clk`` insertion delay            350 ps or less, every corner        310.9 ps at SS (run 012)
 Clock skew, flops and SRAM pins    80 ps or less, every corner         63.1 ps at SS (run 012)
 Cell power, workload               No limit                            19.4 mW of 172.0 mW (run 013)
-Idle cell power                    15% of the workload figure or less  11.26%, 2.18 of 19.35 mW (run 012)
+Idle cell power, data held         15% of the workload figure or less  11.26%, 2.18 of 19.35 mW (run 013)
+Idle cell power, random data       15% of the workload figure or less  20.63%, 3.99 of 19.35 mW (run 014)
 Static IR drop                     3% of each rail or less             2.31% VDD, 2.16% VSS (run 013)
 =================================  ==================================  ===================================
 
@@ -216,7 +239,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final routed design and puts them
-in ``build/handoff/``:
+in ``build/handoff/``. The clock arrival and the idle figure come from the
+target checks ``make check-clock`` and ``make idle-power``, which put them in
+``build/checks/``.
 
 .. list-table::
    :header-rows: 1
@@ -245,13 +270,52 @@ in ``build/handoff/``:
      - Extracted from the final layout. The kit has one set of extraction
        rules, so one file serves both corners.
    * - Constraints
-     - ``keelson_ilf_func.sdc``, ``keelson_ilf_shift.sdc``
-     - The block's constraints, one file for each mode
+     - ``keelson_ilf_func_slow.sdc``, ``keelson_ilf_func_fast.sdc``,
+       ``keelson_ilf_shift_slow.sdc``, ``keelson_ilf_shift_fast.sdc``
+     - The constraints of each mode at SS and at FF, which read alone, with
+       every port delay given as a number. The next section says how they
+       are made.
    * - Clock arrival
-     - ``clock_arrival.rpt``
-     - Arrival of ``clk`` at every SRAM clock pin, with the least, mean and
-       greatest arrival over the flops, at SS and FF
+     - ``clock/macro_clock_arrival_SS.txt``, ``_FF.txt``, and the check's
+       log
+     - Arrival of ``clk`` at every SRAM clock pin and its offset from the
+       mean flop arrival. The log gives the least and greatest arrival over
+       the flops.
    * - Idle power
-     - ``idle_power.rpt``, ``idle_activity.saif``
+     - ``power/power.log``, ``power/idle.saif``
      - Standard-cell power over the idle window beside the workload figure,
        and the switching activity of that window on the final netlist
+
+Hand-off constraints
+--------------------
+
+The block's own constraints count each port budget from the clock arrival at
+one register near the mean arrival of its clock. A procedure of the sign-off
+installation picks that register on the layout, and the SoC has no such
+procedure. ``make handoff`` therefore reads the constraints of each mode on
+the final layout, with the clock trees built and one corner loaded, and
+writes them out again with OpenSTA's ``write_sdc``. It then replaces each
+reference to the chosen register with that register's clock arrival at the
+corner, so that every port delay counts from the clock edge at the ``clk``
+or ``pclk`` pin:
+
+- an input delay is the budget plus the arrival, the late one for a maximum
+  delay and the early one for a minimum delay;
+- an output delay is the budget less the arrival, the early one for a
+  maximum delay and the late one for a minimum delay.
+
+The arrival differs by corner, so each corner has its own file. On the
+layout of run 012, ``clk`` arrived at its register at 245.1 ps early and
+292.0 ps late at SS, and at 157.7 ps and 184.5 ps at FF (run 015). At SS the
+maximum input delay of ``cdat_data`` is thus 842.0 ps and the maximum output
+delay of ``flt_data`` 204.9 ps.
+
+Each file was read alone in a new session on the final layout of run 012,
+with no error and no warning, and gave the same worst setup and hold slack
+as the block's own constraints in both modes at both corners (run 015). The
+slack at an output port is up to 17 ps smaller in functional mode and up to
+30 ps smaller in shift mode. The reason is that the timer removes the
+pessimism of the clock path that an output's register shares with the
+chosen register, and a number can't carry that credit. A register outside
+the block shares none of the block's clock tree, so the smaller slack is the
+one that applies in the SoC.

@@ -183,3 +183,25 @@ something, a record named after its number and subject.
      - 0 router markers, 0 DRC faults in 247 of 1,232 windows
      - 16,702 um2
      - `013_signoff.rst <013_signoff.rst>`__
+   * - 014
+     - 2026-12-21
+     - Idle power check on run 012 with random data on the idle stream
+       inputs: 20.63% against 15%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `014_idle_inputs.rst <014_idle_inputs.rst>`__
+   * - 015
+     - 2026-12-21
+     - Hand-off views of run 012, with the constraints of each mode and
+       corner written with numbers
+     - +27.6 ps (est.)
+     - 0 (est.)
+     - +10.0 ps at FF (est.)
+     - n/a
+     - n/a
+     - 16,702 um2
+     - `015_handoff_constraints.rst <015_handoff_constraints.rst>`__

@@ -10,6 +10,7 @@ cell_models=${CELL_MODELS:?CELL_MODELS is not set}
 rtl_files=${RTL_FILES:?RTL_FILES is not set}
 bench_files=${BENCH_FILES:?BENCH_FILES is not set}
 activity_run=${ACTIVITY_RUN:?ACTIVITY_RUN is not set}
+idle_inputs=${IDLE_INPUTS:-held}
 mkdir -p "$out_dir"
 
 # List the sources of the RTL runs and of the netlist runs. The netlist takes the kit's cells from the Liberty
@@ -25,6 +26,10 @@ figure() {
 passed() {
   [ "$(tail -n 8 "$1" | grep -c '^BENCH PASS')" -eq 1 ]
 }
+
+# Hold the stream inputs still in the idle window, or give them random data with valid low
+export PLUSARGS="+idle_inputs=$idle_inputs"
+echo "power: stream inputs $idle_inputs in the idle window"
 
 # Find each window on the RTL: the idle test's own, and the workload from its first sample beat offered. Both run
 # to the end of the test, a few hundred cycles past the last output beat of the workload.
