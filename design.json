@@ -70,7 +70,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=stalls +seed=2",
       "+test=edges",
       "+test=slices",
       "+test=sao",

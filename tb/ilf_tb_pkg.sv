@@ -138,6 +138,76 @@ package ilf_tb_pkg;
     endfunction
   endclass
 
+  // Stall pattern of one stream, with stalls from one cycle to hundreds
+  class tb_stall_pattern;
+    tb_random rng;
+    bit stalled;
+    int remaining;
+    int observed;
+    int single_gaps;
+    int long_stalls;
+    int longest;
+
+    function new(longint unsigned seed);
+      rng = new(seed);
+      stalled = 1;
+      remaining = 0;
+      observed = 0;
+      single_gaps = 0;
+      long_stalls = 0;
+      longest = 0;
+    endfunction
+
+    // Tell whether the stream stalls in this cycle
+    function bit stall();
+      if (remaining == 0) begin
+        stalled = !stalled;
+        remaining = stalled ? stall_cycles() : run_cycles();
+      end
+      remaining--;
+      return stalled;
+    endfunction
+
+    function int stall_cycles();
+      int draw = rng.range(0, 99);
+      if (draw < 35)
+        return 1;
+      if (draw < 60)
+        return rng.range(2, 6);
+      if (draw < 85)
+        return rng.range(10, 40);
+      if (draw < 95)
+        return rng.range(41, 120);
+      return rng.range(150, 400);
+    endfunction
+
+    function int run_cycles();
+      int draw = rng.range(0, 99);
+      if (draw < 25)
+        return 1;
+      if (draw < 55)
+        return rng.range(2, 8);
+      if (draw < 90)
+        return rng.range(9, 64);
+      return rng.range(65, 300);
+    endfunction
+
+    // Measure the stalls seen at the port, one call a cycle
+    function void observe(bit stalled_now);
+      if (stalled_now) begin
+        observed++;
+        return;
+      end
+      if (observed == 1)
+        single_gaps++;
+      if (observed >= 10)
+        long_stalls++;
+      if (observed > longest)
+        longest = observed;
+      observed = 0;
+    endfunction
+  endclass
+
   // One picture: coding, samples, both input streams and the expected output beats
   class tb_picture;
     string name;
@@ -1218,7 +1288,8 @@ package ilf_tb_pkg;
     longint unsigned picture_seed = longint'(seed) * 1000 + longint'(index);
     case (test)
       "workload": begin
-        picture = new("workload", 512, 256, picture_seed);
+        // Three CTU rows and columns, so that the middle row both loads and stores the rows kept across CTU rows
+        picture = new("workload", 384, 384, picture_seed);
         foreach (picture.ctu_style[i])
           picture.ctu_style[i] = (i == 2 || i == 5) ? STYLE_LARGE : STYLE_SMALL;
         picture.sao_always_on = 1;

@@ -105,6 +105,9 @@ module keelson_ilf_tb;
   tb_random cdat_random;
   tb_random flt_random;
   tb_random apb_random;
+  tb_stall_pattern rec_pattern;
+  tb_stall_pattern cdat_pattern;
+  tb_stall_pattern flt_pattern;
 
   // stream state
   logic [79:0] rec_queue[$];
@@ -122,6 +125,8 @@ module keelson_ilf_tb;
   int rec_gap_percent = 0;
   int cdat_gap_percent = 0;
   int flt_stall_percent = 0;
+  bit stall_patterns = 0;
+  longint stalled_together = 0;
   bit output_hold = 1;
   bit sources_quiet = 0;
   bit flt_was_valid = 0;
@@ -277,6 +282,30 @@ module keelson_ilf_tb;
       flt_waits <= flt_waits + 1;
   end
 
+  // Measure the stall patterns at the ports
+  always @(posedge clk) begin
+    bit rec_held;
+    bit cdat_held;
+    bit flt_held;
+    if (stall_patterns) begin
+      rec_held = rec_valid !== 1'b1 && rec_queue.size() > 0;
+      cdat_held = cdat_valid !== 1'b1 && cdat_queue.size() > 0;
+      flt_held = flt_ready !== 1'b1;
+      rec_pattern.observe(rec_held);
+      cdat_pattern.observe(cdat_held);
+      flt_pattern.observe(flt_held);
+      if (rec_held && cdat_held && flt_held)
+        stalled_together <= stalled_together + 1;
+    end
+  end
+
+  // Draw whether a source holds back its next beat
+  function automatic bit source_gap(tb_stall_pattern pattern, tb_random rng, int percent);
+    if (stall_patterns)
+      return pattern.stall();
+    return rng.chance(percent);
+  endfunction
+
   // Drive the sample stream
   always @(posedge clk) begin
     if (rec_valid && rec_ready) begin
@@ -288,7 +317,7 @@ module keelson_ilf_tb;
       rec_valid <= 0;
     end
     else if (!(rec_valid && !rec_ready)) begin
-      if (rec_queue.size() > 0 && !rec_random.chance(rec_gap_percent)) begin
+      if (rec_queue.size() > 0 && !source_gap(rec_pattern, rec_random, rec_gap_percent)) begin
         rec_valid <= 1;
         rec_data <= rec_queue[0];
       end
@@ -310,7 +339,7 @@ module keelson_ilf_tb;
       cdat_valid <= 0;
     end
     else if (!(cdat_valid && !cdat_ready)) begin
-      if (cdat_queue.size() > 0 && !cdat_random.chance(cdat_gap_percent)) begin
+      if (cdat_queue.size() > 0 && !source_gap(cdat_pattern, cdat_random, cdat_gap_percent)) begin
         cdat_valid <= 1;
         cdat_data <= cdat_queue[0];
       end
@@ -365,7 +394,7 @@ module keelson_ilf_tb;
     flt_was_valid <= rst_n && flt_valid === 1'b1;
     flt_was_ready <= flt_ready;
     flt_was_data <= flt_data;
-    flt_ready <= !output_hold && !flt_random.chance(flt_stall_percent);
+    flt_ready <= !output_hold && !source_gap(flt_pattern, flt_random, flt_stall_percent);
   end
 
   // Check that no stream transfer completes while the core is in reset
@@ -657,6 +686,9 @@ module keelson_ilf_tb;
     tb_picture picture = test_picture("workload", 0, seed);
     longint total;
     longint intervals;
+    longint period;
+    longint longest = 0;
+    int longest_ctu = 0;
     build_or_fail(picture);
     configure(picture);
     start_picture(picture);
@@ -665,11 +697,18 @@ module keelson_ilf_tb;
       fail($sformatf("workload: %0d of %0d CTUs completed", ctu_done_cycle.size(), picture.ctu_count));
       return;
     end
-    for (int i = 1; i < ctu_done_cycle.size(); i++)
-      $display("CTU %0d took %0d cycles", i, ctu_done_cycle[i] - ctu_done_cycle[i - 1]);
+    for (int i = 1; i < ctu_done_cycle.size(); i++) begin
+      period = ctu_done_cycle[i] - ctu_done_cycle[i - 1];
+      $display("CTU %0d took %0d cycles", i, period);
+      if (period > longest) begin
+        longest = period;
+        longest_ctu = i;
+      end
+    end
     intervals = longint'(ctu_done_cycle.size()) - 1;
     total = ctu_done_cycle[intervals] - ctu_done_cycle[0];
     $display("FIGURE ctu_cycles %0d", (total + intervals / 2) / intervals);
+    $display("workload: longest CTU period %0d cycles, CTU %0d", longest, longest_ctu);
     check_after_pictures("workload", 1, picture.ctu_count);
   endtask
 
@@ -686,6 +725,35 @@ module keelson_ilf_tb;
     finish_pictures("random");
     random_stalls = 0;
     check_after_pictures("random", 2, second.ctu_count);
+  endtask
+
+  // Print the stalls of one stream and check that the pattern reached both extremes
+  function automatic void report_stalls(string stream, tb_stall_pattern pattern);
+    $display("stalls: %s: %0d single-cycle gaps, %0d stalls of 10 cycles or more, longest %0d cycles", stream,
+             pattern.single_gaps, pattern.long_stalls, pattern.longest);
+    if (pattern.single_gaps == 0 || pattern.long_stalls == 0)
+      fail($sformatf("stalls: %s saw no single-cycle gap or no stall of 10 cycles or more", stream));
+  endfunction
+
+  // The random test's two pictures under independent stall patterns on both inputs and the output
+  task automatic test_stalls();
+    tb_picture first = test_picture("random", 0, seed);
+    tb_picture second = test_picture("random", 1, seed);
+    build_or_fail(first);
+    build_or_fail(second);
+    stall_patterns = 1;
+    configure(first);
+    start_picture(first);
+    start_picture(second);
+    finish_pictures("stalls");
+    stall_patterns = 0;
+    report_stalls("rec_valid", rec_pattern);
+    report_stalls("cdat_valid", cdat_pattern);
+    report_stalls("flt_ready", flt_pattern);
+    $display("stalls: all three streams stalled together in %0d cycles", stalled_together);
+    if (stalled_together == 0)
+      fail("stalls: the three streams never stalled together");
+    check_after_pictures("stalls", 2, second.ctu_count);
   endtask
 
   // Picture edges that cut units, chroma tiles and CTU rows
@@ -855,7 +923,7 @@ module keelson_ilf_tb;
     check_after_pictures("core_reset_b", 1, second.ctu_count);
   endtask
 
-  // APB reset in mid-traffic with an access in flight, and an access in the first cycle after it
+  // APB reset in mid-traffic with an access in flight and an access in the first cycle after it, then a core reset in test mode
   task automatic test_apb_reset();
     tb_picture picture = test_picture("apb_reset", 0, seed);
     logic [31:0] read_data;
@@ -920,6 +988,43 @@ module keelson_ilf_tb;
     repeat (5) @(posedge pclk);
     if (irq !== 1'b1)
       fail("APB reset: irq is not set after PICTURE_DONE with IRQ_ENABLE = 3");
+    test_mode_core_reset();
+  endtask
+
+  // Core reset in test mode, and a write in the first pclk cycle after it
+  // rst_n rises just after a clk edge. With a clk slower than pclk, the write's request then reaches the core within
+  // the two cycles that the bypassed synchronizer would have added, so only a working bypass performs the write.
+  task automatic test_mode_core_reset();
+    logic [31:0] read_data;
+    bit error;
+    bit completed;
+    $display("test-mode core reset: rst_n low for 12 clk cycles, then a write to IRQ_ENABLE in the first pclk cycle after it rises");
+    between_edges(1);
+    test_mode = 1;
+    rst_n = 0;
+    core_assert_time = $realtime;
+    repeat (12) @(posedge clk);
+    #(period_ns * 0.05);
+    rst_n = 1;
+    core_release_time = $realtime;
+    shadow_reset();
+    apb_transfer(1, REG_IRQ_ENABLE, 32'h1, read_data, error, completed);
+    if (completed)
+      $display("test-mode core reset: write completed with pslverr %0d, %0.1f ns after rst_n rose", error,
+               $realtime - core_release_time);
+    if (!completed || error !== 1'b0)
+      fail("test-mode core reset: the write that started after rst_n rose was refused");
+    else
+      shadow[4] = 32'h1;
+
+    // Check the reset values and the write, then return to functional mode
+    check_static_registers("test-mode core reset");
+    apb_expect(REG_STATUS, 32'h0, "test-mode core reset: STATUS");
+    apb_expect(REG_IRQ_STATUS, 32'h0, "test-mode core reset: IRQ_STATUS");
+    apb_expect(REG_PICTURE_COUNT, 32'h0, "test-mode core reset: PICTURE_COUNT");
+    between_edges(1);
+    test_mode = 0;
+    apb_expect(REG_ID, ID_VALUE, "test-mode core reset: ID in functional mode");
   endtask
 
   // Wait for irq to reach a level within two clk and four pclk cycles of the IRQ_STATUS or IRQ_ENABLE change
@@ -1104,6 +1209,9 @@ module keelson_ilf_tb;
     cdat_random = new(longint'(seed) * 41 + 13);
     flt_random = new(longint'(seed) * 43 + 19);
     apb_random = new(longint'(seed) * 17 + 3);
+    rec_pattern = new(longint'(seed) * 47 + 23);
+    cdat_pattern = new(longint'(seed) * 53 + 29);
+    flt_pattern = new(longint'(seed) * 59 + 31);
     shadow_reset();
     #(0.001);
     $display("keelson_ilf_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
@@ -1111,6 +1219,7 @@ module keelson_ilf_tb;
     case (test_name)
       "workload": test_workload();
       "random": test_random();
+      "stalls": test_stalls();
       "edges": test_edges();
       "slices": test_slices();
       "sao": test_sao();
