@@ -7,7 +7,9 @@ counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. Only faults shown by
 a failing case are kept. The plan was then corrected, and the specification
 holds every fix. A second review of the corrected plan found five more faults,
-S1 to S5. A later change of the architecture is reviewed in the same way.
+S1 to S5. After the first workload run a count of the working buffer found
+R10 to R12, and the revised working buffer was reviewed in the same way
+(W1 to W13, at the end).
 
 A fault is high when it gives wrong output or a hazard in normal operation,
 or makes a target unreachable. It is medium when it needs a rarer setting or
@@ -127,6 +129,57 @@ of the top-level testbench, and run numbers are those of the run records.
      - ``workload``, which gave ``FIGURE ctu_cycles`` 8,823 against 4,000 in
        run 004, and ``random`` (seeds 1 and 2, random stalls on all three
        streams), which pass
+   * - R10
+     - Unit (0,1) of CTU ``n`` with whole-row margins packed beside two
+       workspaces. Live at once are the right margin of (1,0), waiting for
+       the next CTU, the right margin of (1,1) of CTU ``n - 1``, still read
+       by this unit's SAO in the next period, the new right margin of (0,1),
+       and the bottom margins of (0,0) and (1,0): 3 x 32 + 2 x 28 = 152
+       words against the 128 beside two workspaces. With one left store per
+       unit row, (1,0) overwrote the words of (0,0) about 18 cycles into its
+       walk while its deferred strip still needed them
+     - High
+     - Three edge stores for the luma right margins, assigned by unit, which
+       the consumer's horizontal pass empties into its own tile column 7,
+       and two row stores, at most 110 words. The right chroma margins and
+       the SAO columns go to four slots in the spare words of the above-row
+       SRAMs, in a fixed two-CTU sequence. The specification's lifetime
+       table gives each margin's life in unit periods
+     - The lifetime table of the specification, checked sample by sample by
+       the planning model, and in the RTL an assertion that no margin word
+       is written while a read of its old contents is due, with the workload
+       run on a picture of three CTU rows and columns. Not yet covered: the
+       RTL of this design does not exist yet
+   * - R11
+     - At 8 lines, band ``m`` of a horizontal strip read at ``t`` needs band
+       ``m + 1`` read by ``t + 2`` or ``t + 3``, or its write-back falls
+       past ``t + 8``. A strip of nine bands holds both ports on nearly every
+       cycle, so one reserved input slot and one SAO slot in every four
+       cycles leave no start cycle, and the passes wait for the streams:
+       about 1,117 cycles a unit and 4,470 a CTU
+     - High
+     - No reserved slots. A line of cells runs back to back and never
+       stalls, the pass engine inserts two empty cells between lines and
+       more while the input's staging is full or the output stage has no
+       tile read ahead, and the input, SAO and packing take the free cycles
+       by priority, with four tiles of input staging and one tile row of SAO
+       read-ahead
+     - The port schedule of the specification and the cycle simulation of
+       the planning model. In the RTL, the write-back and port assertions in
+       every run and a run with random stalls on both input streams and the
+       output. Not yet covered in RTL
+   * - R12
+     - The second count left out the deferred strips of the left neighbour
+       (luma 36 accesses at 8 lines, 72 at 4, chroma 24) and read about 40
+       SAO margin words in a bottom unit where about 60 are needed. The
+       total at 8 lines was about 1,644 accesses a unit (82%), not 1,566
+     - Medium
+     - The count is taken from a per-cell walk list with the deferred
+       strips, the first and last cells and the SAO margin reads, in the
+       planning model, and the specification's access table comes from it.
+       The chroma horizontal pass takes 8-column cells
+     - The planning model's access table. The comparison with access
+       counters of the workload run waits for the RTL
    * - S1
      - A reset of the APB domain alone. During the reset the request toggle
        follows the synchronized acknowledge, which lags the core's by the
@@ -270,3 +323,147 @@ layout, not by a case.
      - Build the select from library cells in ``ilf_reset_sync``: an AO22
        whose bypass term ``test_mode`` = 0 closes, and two inverters
      - Fixed. The crossing check passes in runs 011 and 013
+
+Review of the working-buffer revision
+-------------------------------------
+
+The revision of the working buffer (two workspaces, margin stores written by
+the passes, a three-stage pipeline and direct use of the above-row SRAMs) was
+given with the requirements alone to a reviewer who had no part in it. The
+review worked the unit order, picture edges, resets and stalls through the
+specification and recomputed its counts. It found the rows below. The
+specification holds every fix. The RTL of the revision does not exist yet,
+so the tests named in the last column are owed, and none has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The first unit of a picture. No unit is in SAO, so the output stage
+       has no tile read ahead, and the rule "insert empty cells while the
+       output stage has no tile read ahead" holds the passes of unit 0 for
+       ever. The same happens when an input stall delays the passes until
+       the SAO of the unit before has read its last word
+     - High
+     - Extra empty cells only while the output stage has words left to read
+       in its current unit and none read ahead, or while the input holds a
+       staged tile whose word is released. An assertion bounds a run of
+       empty cells at 16
+     - The first unit of every bench run, the run with random stalls, and
+       the assertion
+   * - W2
+     - The deferred chroma strip of unit (1,0) reads four packed words of
+       one above-row word back to back and writes the whole word back after
+       each. The write of the second cell carries the first cell's rows as
+       read, before its write-back, so only the last cell's filtering
+       survives
+     - High
+     - A hold register in the pass engine keeps the word as read, takes in
+       each write-back, and supplies the rest of the word to every later
+       write-back of the same word. The packing stage writes slot words by
+       read, merge and write
+     - The ``sao`` and ``random`` runs compared with the model, with chroma
+       edges in columns 28 to 31
+   * - W3
+     - The deferred chroma strip of (1,0) filters the horizontal edges in
+       columns 28 to 31 of (0,0). Their records lie in (0,0)'s chroma tiles
+       of column 3, which the input of (0,1) is overwriting, and packed
+       words carry no records
+     - High
+     - The chroma vertical pass writes the eight half-records with the
+       right chroma margin into the slot
+     - As W2
+   * - W4
+     - A picture 7,680 wide, unit (1,0) of the last CTU column. It keeps its
+       own tile column 7, and its deferred strip was written into the same
+       words. The row store had room for 16 luma tiles where nine strips
+       leave 18, and for 32 chroma columns where 36 are needed
+     - High
+     - At the right edge a unit with ``ux`` = 1 writes its deferred strip
+       into its own edge store, and one with ``ux`` = 0 leaves it in its
+       left neighbour's. Row stores of 35 words
+     - The ``edges`` and ``wide`` runs, and a picture whose width is a
+       multiple of 128
+   * - W5
+     - A picture whose last CTU column is at most 64 wide (832x480). The CTU
+       has only units (0,0) and (0,1), so the next CTU's (0,0) writes
+       ``T0`` while the SAO of (0,1) still reads it. With 704x576 a margin
+       slot fails the same way
+     - High
+     - A busy flag on every store, set by its producer and cleared by its
+       last reader, SAO included. A unit's passes start only when every
+       store they will write is free
+     - A run on a picture whose last CTU column is 64 wide or less, and the
+       margin-word assertion
+   * - W6
+     - Unit (0,1) of CTU column 1 or later. Its first output sample at
+       ``(X - 9, Y + 56)`` needs row 55 of columns 54 and 55 of the left
+       CTU's (1,0) as SAO neighbours. No pass of (0,0) writes them into
+       ``T0``, and every other copy has been overwritten
+     - High
+     - The packing stage of a top unit reads them once from the left
+       neighbour's SAO columns and packs them into the row store, and the
+       same for chroma row 27
+     - The ``sao`` run with edge offsets in every CTU
+   * - W7
+     - With the sink stalled, unit (0,1) rewrites above-row word
+       ``4*cx + 1`` while unit (1,0) has still to output its first rows,
+       which need row 123 in columns ``X + 54`` and ``X + 55``
+     - High
+     - The SAO columns of every top unit begin at row 123, and a top unit's
+       output stage takes columns -10 and -9 of the rows above from its left
+       neighbour's SAO columns only
+     - The run with random stalls on ``flt_ready``
+   * - W8
+     - A picture 3,840 wide. The SAO of unit (0,1) of CTU ``c + 1`` outputs
+       columns of CTU ``c`` and needs its SAO parameters, but the header of
+       ``c + 2`` is already in, and only two headers were kept
+     - High
+     - The scheduler keeps three headers, and each unit in flight carries
+       the index of its own and its left CTU's header
+     - The ``slices`` run with different parameters in every CTU
+   * - W9
+     - A 176x144 picture (9 units) followed by another picture. The first
+       unit of the second picture restarted at workspace 0, which the last
+       unit of the first picture still held in its passes
+     - High
+     - The unit count and the stage rules run on across pictures
+     - A bench run with two pictures of odd unit counts back to back
+   * - W10
+     - Unit (0,1) of CTU column 1 or later. Luma row 123 waits about 300
+       cycles for the chroma pass, and two chroma words are incomplete at
+       once, which one 1,280-bit gather register cannot hold
+     - High
+     - Three gather registers of 1,280 bits and the pass engine's hold
+       register, counted in the cell estimate
+     - The ``edges`` run and every run across a CTU row
+   * - W11
+     - The write-back assertion as stated fails on correct behaviour: tile
+       column 7 goes to an edge store, the deferred strip to tile column 7,
+       the last cells of a top unit to the row store, and a two-word chroma
+       first cell writes its second word eight cycles after the read. A
+       mid-traffic core reset leaves reads without a write-back
+     - Low
+     - The assertion follows the table of first and last cells, allows eight
+       cycles for the second word, and is cleared in reset
+     - Each assertion seen to fire once on a broken copy
+   * - W12
+     - Counts: the chroma horizontal pass is 50 cells and 100 cycles, not
+       84. The row store's chroma layout was not stated. A top unit reads two
+       luma words of the row above, not three
+     - Low
+     - Counts corrected from the planning model's walk list
+     - The planning model, and the access counters of the workload run
+   * - W13
+     - The chroma filter was specified at one four-line segment an
+       operation, but the horizontal walk takes 8-column cells, one every
+       second cycle
+     - Low
+     - The chroma filter takes two segments an operation
+     - The chroma unit bench at two segments

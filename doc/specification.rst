@@ -7,11 +7,15 @@ reconstruction, applies the deblocking filter of ITU-T H.266, clause 8.8.3,
 and sample adaptive offset, clause 8.8.4, and passes the final samples to the
 adaptive loop filter. Its target is one 128x128 CTU in at most 4,000 cycles of
 the 1.0 GHz core clock under any coding, which is 7680x4320 at 120 frames a
-second. The RTL as built takes 8,823 cycles a CTU and misses this target.
-Section Throughput gives the measurement and the cause. The block is one flat
-level in ASAP7, top module ``keelson_ilf``, with 20 SRAMs placed around its
-logic. It was planned at about 50,000 cells, and its first synthesis counted
-86,189.
+second. The block is one flat level in ASAP7, top module ``keelson_ilf``,
+with 20 SRAMs placed around its logic. It was planned at about 50,000 cells,
+and its first synthesis counted 86,189.
+
+This revision describes the working buffer with two unit workspaces, margin
+stores written by the passes, and a pipeline that runs the input, the passes
+and SAO of three units at once. The RTL frozen at commit ba9d151 implements
+the first design, with one workspace and phases run one after another, and
+takes 8,884 cycles a CTU (run 016).
 
 Two documents are part of this specification. "Keelson-ILF interface" gives
 the ports, stream formats, output order, registers and resets. "Filter
@@ -31,12 +35,13 @@ Units
      - Modules
      - Function
    * - CTU buffer and edge scheduler
-     - ``ilf_ctu_buffer``, ``ilf_buf_input``, ``ilf_buf_copy``,
-       ``ilf_buf_above``, ``ilf_buf_pass``, ``ilf_buf_sao``,
+     - ``ilf_ctu_buffer``, ``ilf_buf_input``, ``ilf_buf_pass``,
+       ``ilf_buf_pack``, ``ilf_buf_above``, ``ilf_buf_sao``,
        ``ilf_edge_scheduler``
-     - Input staging into tiles, the working buffer, margin moves,
-       above-row SRAM traffic, the deblocking passes, SAO windows and the
-       output queue, unit order and the sequence of phases
+     - Input staging into tiles, the working buffer and its port schedule,
+       the deblocking passes and their margin write-back, packed margin
+       words, the above-row SRAM ports and gather register, SAO reading and
+       the output queue, unit order and the three-stage pipeline
    * - Boundary strength
      - ``ilf_boundary_strength``
      - Parses the coding stream and gives bS and the maximum filter lengths
@@ -52,8 +57,8 @@ Units
        filters and clipping, on ``LUMA_LINES`` lines an operation
    * - Chroma filter
      - ``ilf_chroma_filter``
-     - Chroma large and normal filters with their decisions, one four-line
-       segment an operation
+     - Chroma large and normal filters with their decisions, two four-line
+       segments an operation
    * - SAO
      - ``ilf_sao``
      - Edge offsets in four directions and band offsets, eight samples a
@@ -85,39 +90,45 @@ Data flow
 ---------
 
 Work proceeds in 64x64 units, four to a CTU, in the order (0,0), (1,0), (0,1),
-(1,1), with CTUs in picture raster order. The edge scheduler takes each unit
-through a fixed sequence of phases, and each phase is carried out by one
-engine of the buffer:
+(1,1), with CTUs in picture raster order. Three units are in flight at a
+time, each in one stage of a three-stage pipeline:
 
 #. Input. The input stage assembles each 8x4 tile from four sample beats,
    joins it with the tile's edge attributes from the boundary-strength unit,
-   and writes it into the unit workspace of the working buffer.
-#. Copy-in. The margin engine moves the left margin and the top margin into
-   the workspace from the stores that the earlier units left behind.
-#. Above load. A top unit below the first CTU row loads the rows of the CTU
-   row above from the above-row SRAMs.
+   and writes it into a unit workspace of the working buffer.
 #. Passes. The pass engine runs the luma vertical, luma horizontal, chroma
-   vertical and chroma horizontal passes. A pass reads tiles, filters them
-   and writes them back.
-#. Copy-out. The margin engine saves the parts of the workspace that a later
-   unit needs.
-#. Above store. A bottom unit above the last CTU row stores its bottom rows
-   into the above-row SRAMs.
-#. SAO. The output stage reads the unit's output region, corrects eight
-   samples a cycle, and sends them through an 8-deep queue whose head drives
-   ``flt_data``, in the order that the interface document gives.
+   vertical and chroma horizontal passes over the unit. A pass reads cells,
+   filters them and writes them back. The write-back also saves the margins
+   that later units need, in the margin stores.
+#. SAO. The output stage reads the unit's output region once, tile by tile,
+   corrects eight samples a cycle, and sends them through an 8-deep queue
+   whose head drives ``flt_data``, in the order that the interface document
+   gives.
 
-The phases of one unit run one after another. Only the input of the next unit
-overlaps the SAO of the current one. The next unit's input starts as soon as
-the scheduler has started the SAO, and its copy-in waits until both have
-finished. The input writes a tile row only after the output has read past it,
-since output row ``y`` reads rows ``y - 1`` to ``y + 1``. When the input and
-the output need the same group in one cycle, the input waits, and after three
-cycles of waiting the output holds for it.
+The working buffer holds two unit workspaces. While unit ``k`` is in its
+passes in one workspace, the output stage reads unit ``k - 1`` from the other
+one, and the input writes unit ``k + 1`` into the same workspace behind the
+output stage's reads. A unit period is the time from the start of one unit's
+passes to the start of the next unit's passes. The stages hand over as
+follows:
 
-The plan let input, filtering and SAO overlap as a wavefront over two unit
-slots, under a fixed slot schedule with reserved input and SAO slots. That
-schedule is not implemented. Section Throughput gives what the phases cost.
+=====================  =====================================================
+Stage                  Starts when
+=====================  =====================================================
+Passes of unit ``k``   The input of unit ``k`` is complete and the passes of
+                       unit ``k - 1`` have ended
+SAO of unit ``k``      The passes of unit ``k`` have ended, their margin
+                       words are written, and the SAO of unit ``k - 1`` has
+                       read its last word
+Input of unit ``k``    The SAO of unit ``k - 2`` has started. Each tile
+                       waits until the output stage has read the word that it
+                       replaces
+=====================  =====================================================
+
+The sample input needs 768 beats a unit and the output 768 beats, so both
+streams run through nearly every unit period, and the passes of the unit in
+between run beside them. Section Port schedule gives how the three share the
+two ports of the working buffer.
 
 A tile is stored in rows. The vertical pass filters along rows, and the
 horizontal pass along columns, so a transpose mux between the SRAM output and
@@ -125,11 +136,12 @@ the window register turns the tile for the horizontal pass. "A Parallel
 Hardware Architecture for H.264/AVC Deblocking Filter", section III.3, uses
 the same reordering between its two filter directions.
 
-Samples that a later unit or the CTU row below can still change stay in the
-column and row stores of the working buffer, or in the above-row SRAMs, until
-they are final. The output stage marks the last beat of each CTU and of each
-picture. The CTU and picture completion that the registers report take effect
-when the marked beat transfers.
+Samples that a later unit or the CTU row below can still change, and samples
+that a later unit's SAO reads as neighbours, are kept in the margin stores
+of the working buffer or in spare words of the above-row SRAMs until their
+last reader has read them. The output stage marks the last beat of each CTU
+and of each picture. The CTU and picture completion that the registers report
+take effect when the marked beat transfers.
 
 Working buffer
 --------------
@@ -139,110 +151,207 @@ group word is 384 bits and holds one tile: 8x4 samples in 320 bits, sample
 ``(c, r)`` at bits ``10*(8r+c)+9`` down to ``10*(8r+c)``, and 64 bits of edge
 attributes. The attributes are four 16-bit segment records, for the tile's
 left edge, its inner vertical edge and the two halves of its top edge. Tile
-``(tx, ty)`` lies in group ``(tx + ty) mod 2``, so its horizontal and vertical
-neighbours lie in the other group. Each group makes one access a cycle, so the
-buffer makes two accesses a cycle, each a read or a write. The segmented
-single-port memories of "Hardware Design of High Performance HEVC Deblocking
-Filter for UHD Videos", section III.3, avoid read and write hazards in the
-same way.
+``(tx, ty)`` of a workspace lies in group ``(tx + ty) mod 2``, so its
+horizontal and vertical neighbours lie in the other group. Each group makes
+one access a cycle, so the buffer makes two accesses a cycle, each a read or
+a write. The segmented single-port memories of "Hardware Design of High
+Performance HEVC Deblocking Filter for UHD Videos", section III.3, avoid read
+and write hazards in the same way.
 
-Margins
-~~~~~~~
-
-Each unit needs samples of its left and upper neighbours for deblocking and
-SAO. The sizes follow from the reach of the filters. A luma filter reads
-eight samples and changes at most seven on each side of an edge. The edge at
-row 64 of a unit belongs to the unit below. It reads rows 56 to 63 and can
-change rows 57 to 63. Row 56 is final once the unit's own horizontal pass
-ends, but its SAO needs row 57, so rows 56 to 63 leave with the unit below.
-That unit also needs row 55 as the upper SAO neighbour of row 56, which makes
-9 rows.
-
-The edge at column 64 reads columns 56 to 63 and can change 57 to 63. A
-horizontal edge segment is four columns wide and its decision reads columns 0
-and 3 of the segment, so the horizontal pass of columns 56 to 63 must wait for
-the next unit's vertical edge. Column 55 is final after the unit's horizontal
-pass, but its SAO needs column 56. Columns 55 to 63 therefore leave with the
-unit to the right, which also needs column 54 as the left SAO neighbour of
-column 55. That makes 10 columns, one more than the rows, because the
-segment of columns 56 to 59 holds back column 56, which the edge at column 64
-only reads.
-
-Chroma filters read four samples and change at most three on each side, on the
-8-sample chroma grid. The same reasoning gives rows 28 to 31 and one SAO row,
-which is 5 rows, and columns 28 to 31, column 27 and one SAO column, which is 6
-columns.
-
-The RTL keeps the margins as whole tiles, which rounds them up:
-
-=======  ===================  ===================  ================================
-Plane    Margin needed        Margin kept          Tiles
-=======  ===================  ===================  ================================
-Luma     10 columns, 9 rows   16 columns, 12 rows  ``tx`` -2 to -1, ``ty`` -3 to -1
-Chroma   6 columns, 5 rows    8 columns, 8 rows    ``tx`` -1, ``ty`` -2 to -1
-=======  ===================  ===================  ================================
+A packed word holds 32 samples of a margin in one of three shapes: four
+columns of 8 rows, two columns of 16 rows, or one row of 32 columns, at the
+bit positions of a tile's samples in row-major order. Its attribute bits are
+unused.
 
 Address map
 ~~~~~~~~~~~
 
-The buffer holds one unit workspace, two column stores and two row stores.
-Tile coordinates are relative to the unit, in tiles of 8x4 samples. Within
-each area the tiles are numbered in row-major order, and the tile with index
-``i`` lies at word ``base + (i >> 1)`` of its group. The two tiles of a word
-address, indices ``2m`` and ``2m + 1``, are neighbours in a row or, in rows of
-odd length, lie across a row end, so they always fall in different groups.
-Each group uses 253 of its 256 words, 506 of the 512 in all.
+Each group has 256 words. Tile coordinates are relative to the unit, in tiles
+of 8x4 samples, and within an area the tiles are numbered in row-major order.
+The tile with index ``i`` lies at word ``base + (i >> 1)`` of its group. The
+two tiles of a word address are neighbours in a row, so they always fall in
+different groups.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 14 14 32
+   :widths: 34 22 18 26
 
    * - Area
-     - ``tx``
-     - ``ty``
+     - Tiles
      - Words in each group
-   * - Workspace, luma
-     - -2 to 7
-     - -3 to 15
-     - 0 to 94
-   * - Workspace, chroma, Cb then Cr
-     - -1 to 3
-     - -2 to 7
-     - 95 to 144
-   * - Column store ``CS[uy]``, luma
-     - 6 to 7
-     - -3 to 15
-     - 145 to 163, plus 29 for ``uy`` = 1
-   * - Column store ``CS[uy]``, chroma
-     - 3
-     - -2 to 7
-     - 164 to 173, plus 29 for ``uy`` = 1
-   * - Row store ``RS[ux]``, luma
-     - -2 to 7
-     - 13 to 15
-     - 203 to 217, plus 25 for ``ux`` = 1
-   * - Row store ``RS[ux]``, chroma
-     - -1 to 3
-     - 6 to 7
-     - 218 to 227, plus 25 for ``ux`` = 1
+     - Holds
+   * - Workspace ``s`` (0 or 1), luma
+     - ``tx`` 0 to 7, ``ty`` 0 to 15
+     - ``96s`` to ``96s + 63``
+     - One unit
+   * - Workspace ``s``, Cb then Cr
+     - ``tx`` 0 to 3, ``ty`` 0 to 7
+     - ``96s + 64`` to ``96s + 95``
+     - One unit
+   * - Edge stores ``E0``, ``E1``, ``E2``
+     - 16 luma tiles each
+     - 192 to 215
+     - Right luma margin of a unit
+   * - Row stores ``T0``, ``T1``
+     - 35 words each
+     - 216 to 250
+     - Bottom margin of a top unit
+   * - Spare
+     -
+     - 251 to 255
+     -
 
-The stores keep workspace coordinates. ``CS[uy]`` carries the right-hand
-tile columns of a unit in unit row ``uy`` to the left margin of the next CTU's
-unit in the same row. ``RS[ux]`` carries the bottom tile rows of the top unit
-``(ux, 0)`` to the top margin of the bottom unit ``(ux, 1)``.
+Unit ``k``, counted in the order of processing from the first unit after
+reset and across pictures, uses workspace ``k mod 2``. The pipeline runs on
+from one picture into the next: the first unit of a picture waits for the
+last units of the picture before under the same rules as any other unit.
 
-Copy-in fills the left margin from ``CS[uy]``. It fills the top margin from
-``RS[ux]`` for a bottom unit, and from the above-row SRAMs for a top unit. The
-above-left corner of a bottom unit comes from both stores: luma tile column
--2 from ``CS[1]`` and column -1 from ``RS[ux]``, and the chroma tile at ``tx``
-= -1 is merged from the left half in ``CS[1]`` and the right half in
-``RS[ux]``. Copy-out writes workspace tile columns 6 and 7 (chroma 3) into
-``CS[uy]``, and for a top unit tile rows 13 to 15 (chroma 6 and 7) into
-``RS[ux]``. The margin engine moves one tile a cycle.
+Margins
+~~~~~~~
 
-The plan packed the margins densely, 32 samples to a word, beside two unit
-slots, in 504 of the 512 words. With whole tiles, one workspace and the
-stores fill 506 words, so the RTL has no room for a second unit workspace.
+A luma filter reads eight samples and changes at most seven on each side of
+an edge. The edge at column 64 of a unit belongs to the unit to its right. It
+reads columns 56 to 63 and changes 57 to 63, so the horizontal pass of
+columns 56 to 63 waits for that unit as well, because a horizontal segment's
+decision reads columns 0 and 3 of the segment. Column 55 is final after the
+unit's own horizontal pass, but its SAO needs column 56, so the output of
+columns 55 to 63 waits for the unit to the right, which also reads column 54
+as a neighbour. The same reasoning gives rows 56 to 63 for the filters and
+row 55 for SAO at the bottom of a top unit, and chroma columns 28 to 31 and
+rows 28 to 31 for the filters, with columns 26 and 27 and row 27 for SAO.
+
+Each unit leaves four kinds of margin behind. The right margin is needed by
+the unit to its right. For a unit with ``ux`` = 0 that is the next unit, and
+for ``ux`` = 1 it is the same unit row of the next CTU, three units later. The
+bottom margin of a top unit is needed by the unit below, two units later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 32 22 24
+
+   * - Margin
+     - Samples, relative to the unit
+     - Kept in
+     - Written by
+   * - Right luma
+     - Columns 56 to 63, rows 0 to 63, as 16 tiles with their attributes
+     - An edge store
+     - The vertical pass, as it writes back tile column 7
+   * - Right chroma
+     - Columns 28 to 31, rows 0 to 31, Cb and Cr, 8 packed words, with the
+       records of the horizontal edges in those columns
+     - A margin slot in spare words of the above-row SRAMs
+     - The chroma vertical pass, as it writes back tile column 3
+   * - SAO columns
+     - Luma columns 54 and 55 from row -5 (top unit) or -9 (bottom unit) to
+       row 63, chroma columns 26 and 27 from row -3 or -5 to row 31, 11
+       packed words
+     - The same slot
+     - The horizontal passes, as they write back tile column 6 (luma) and
+       3 (chroma)
+   * - Bottom, top units only
+     - Luma rows 56 to 63 of columns -8 to 55 as 16 tiles, luma row 55 of
+       columns -10 to 55, chroma rows 28 to 31 of columns -4 to 27 and chroma
+       row 27 of columns -6 to 27. At the picture's right edge the columns
+       run to 63 (luma) and 31 (chroma)
+     - Row store ``T[ux]``
+     - The horizontal passes, as they write back the last cell of each
+       strip, and the packing stage for columns -10 and -9 of row 55 (chroma
+       -6 and -5 of row 27), which it reads once from the left neighbour's
+       SAO columns
+
+The consumer reads each margin as the first cells of its walks, and its
+output stage reads what it outputs from it. The right luma margin then moves:
+the consumer's horizontal pass writes the deferred strip back into the
+consumer's own tile column 7, whose words its vertical pass has already
+emptied into a new edge store. The edge store is therefore free once the
+consumer's horizontal pass has ended, and the consumer's output stage reads
+columns 56 to 63 of its left neighbour from its own workspace. Nothing else
+moves, and no engine copies a margin.
+
+A unit at the picture's right edge keeps its own tile column 7, so its
+deferred strip goes elsewhere: a unit with ``ux`` = 1 writes it into its own
+edge store, which it does not need at the edge, and a unit with ``ux`` = 0
+leaves it in the left neighbour's edge store, whose next writer comes two
+periods after the unit's SAO.
+
+The slot of the right chroma margin has five words of 1,280 bits, four packed
+words a word. Word 0 holds the Cb and Cr packed words of rows 0 to 15, and
+word 1 those of rows 16 to 31. Words 2 to 4 hold the SAO columns, luma first,
+and the 16-bit records of the eight chroma edges in the spare quarter of word
+4. The packing stage writes a slot word by reading it, merging its part and
+writing it back, since the SRAMs have no write mask.
+
+Lifetimes
+~~~~~~~~~
+
+A margin is live from the unit period in which its producer's passes write it
+to the unit period in which its last reader reads it. Counted in unit periods
+``p`` from the producer's own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 32 24
+
+   * - Margin
+     - ``ux``
+     - Last reader
+     - Live
+   * - Right luma, edge store
+     - 0
+     - Horizontal pass of unit ``p + 1``
+     - ``p`` to ``p + 1``
+   * - Right luma, edge store
+     - 1
+     - Horizontal pass of unit ``p + 3``
+     - ``p`` to ``p + 3``
+   * - Right chroma and SAO columns
+     - 0
+     - SAO of unit ``p + 1``
+     - ``p`` to ``p + 2``
+   * - Right chroma and SAO columns
+     - 1
+     - SAO of unit ``p + 3``
+     - ``p`` to ``p + 4``
+   * - Bottom, row store
+     - 0 or 1
+     - SAO of unit ``p + 2``
+     - ``p`` to ``p + 3``
+
+The right chroma margin and the SAO columns take four slots in the spare
+words of the above-row SRAMs. Every store (``E0`` to ``E2``, ``T0``, ``T1``
+and the four slots) has a busy flag, which its producer's passes set and its
+last reader clears, the SAO included. A producer takes the first free store
+of its kind, and its passes start only when one of each kind that they will
+write is free. A CTU at the right or bottom picture edge can have two units
+or one, so the next producer of a kind can come earlier than the lifetimes
+above suggest, and the flags then hold its passes for part of a period. A row
+store holds 35 words, enough for the right edge.
+
+On the 384x384 workload picture, and on pictures of 128x128, 128x384,
+384x128 and 320x224, the planning model ``scripts/buffer_plan.py`` follows
+every sample through these stores. It finds each read in the store and
+version that the walks below name, and no word overwritten while a read of
+its old contents is due. Its peaks of live margin words are:
+
+================================  ==========  ===========================
+Store                             Peak        Room
+================================  ==========  ===========================
+Edge stores                       48 words    3 stores of 16
+Row stores                        64 words    2 stores of 35
+Working buffer, in all            110 words   128 beside the workspaces
+Margin slots, each above-row set  10 words    15 spare addresses
+================================  ==========  ===========================
+
+An assertion checks, for every margin word of the working buffer and of the
+above-row spare slots, that the word is not written while a read of its old
+contents is still due. It is active in every testbench run.
+
+At the picture's right edge a unit has no right neighbour. It keeps its last
+columns in its workspace, its horizontal pass runs to the edge with a ninth
+luma strip, and it writes no right margin. A unit of the last unit row
+writes no bottom margin. At the left picture edge a unit reads no right margin, and at the top of the picture
+no row of the CTU row above.
 
 Rows kept across a CTU row
 --------------------------
@@ -303,18 +412,58 @@ set is split in the same way.
 
 Chroma chunk ``n`` covers chroma columns ``Xc - 4 + 8n`` to ``Xc + 3 + 8n``
 of rows 61 to 63, with column ``c`` of row ``61 + r`` at bits
-``10*(8r+c)+9`` down to ``10*(8r+c)`` of the chunk. A chunk straddles two
-working-buffer chroma tiles, so the above-row engine turns each word through a
-1,280-bit gearbox and carries half a chunk from one word to the next.
+``10*(8r+c)+9`` down to ``10*(8r+c)`` of the chunk.
 
-A top unit ``(ux, 0)`` reads words ``4*cx + 2*ux`` to ``4*cx + 2*ux + 2``,
-three reads of each set. Unit ``(0, 1)`` writes words ``k`` = 0 and 1, and
+Access by the passes and SAO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pass engine and the output stage use the above-row sets directly, with no
+copy into the working buffer. Each set makes one access a cycle, beside the
+working buffer's two.
+
+- The first cell of each luma strip of a top unit is a single tile, rows 124
+  to 127 of the CTU row above, read from ``luma_above``. In the same cycle
+  the pass reads luma row 123 of the same columns from ``chroma_above``,
+  because the SAO columns of a top unit begin at row 123. The cell is
+  written back seven cycles later, with the rest of the word from a hold
+  register that keeps the word as read and takes in each write-back. A
+  later cell of the same word takes the other parts of the word from the
+  hold register, so that one cell's write cannot undo another's.
+- The first cell of each chroma strip of a top unit is a single tile, rows
+  60 to 63 of which rows 61 to 63 are kept. An 8-column cell at an odd tile
+  column straddles two chunks of two words, so it takes two reads, in the
+  cycle before the cell's read and in its read cycle, and two writes, in
+  the write-back cycle and the one after it.
+- The output stage reads rows 123 to 127 and chroma rows 61 to 63 of the
+  region of a top unit from both sets, once each, but only in the columns
+  of its own unit column. It takes columns -10 and -9 of those rows from the
+  left neighbour's SAO columns, because unit ``(0, 1)`` can rewrite word
+  ``4*cx + 1`` while unit ``(1, 0)`` is still in its SAO.
+- The bottom units write their rows for the CTU row below as their
+  horizontal passes write back the last cell of each strip. Three 1,280-bit
+  gather registers collect the words, one for ``luma_above`` and two for
+  ``chroma_above``, whose chunks are 4 columns off the strips, and each word
+  is written once it is complete. Luma row 123 waits in the chroma gather
+  registers for the chroma pass.
+- The right chroma margins and the SAO columns occupy four slots of five
+  words each at addresses 241 to 250 of both sets, slots 0 and 1 in
+  ``luma_above`` and slots 2 and 3 in ``chroma_above``. A slot word holds four
+  packed words.
+
+The pass engine has the sets' ports on the cycles of its cells, and every
+other access takes a free cycle. Reads and writes of the margin slots and
+the gather writes wait in short queues for one.
+
+A top unit ``(ux, 0)`` reads luma words ``4*cx + 2*ux`` and
+``4*cx + 2*ux + 1``, and chroma words ``4*cx + 2*ux`` to ``4*cx + 2*ux + 2``. Unit ``(0, 1)`` writes words ``k`` = 0 and 1, and
 unit ``(1, 1)`` writes ``k`` = 2 and 3. The bottom unit at the right picture
 edge also writes the word after its last one, which holds the picture's last
-columns, so the highest address in use is 240, at a width of 7,680 samples.
+columns, so the highest address in use by the rows is 240, at a width of
+7,680 samples. Addresses 241 to 250 hold the margin slots, and 251 to 255 are
+spare.
 
-The third word that a top unit ``(1, 0)`` reads is word 0 of the next CTU
-column. Unit ``(0, 0)`` of that CTU reads it as well, and only its unit
+The third chroma word that a top unit ``(1, 0)`` reads is word 0 of the next
+CTU column. Unit ``(0, 0)`` of that CTU reads it as well, and only its unit
 ``(0, 1)`` rewrites it, after both reads. No word is therefore overwritten
 while a CTU of the row still needs its old contents.
 
@@ -322,10 +471,9 @@ SAO of the deferred rows runs one column behind their horizontal pass, from
 luma column ``X - 9`` to ``X + 118`` and chroma column ``Xc - 5`` to
 ``Xc + 58``. Column ``X - 9`` needs its left neighbour ``X - 10``, and both
 lie in the previous CTU's words, which that CTU has already overwritten. The
-column store ``CS[0]`` carries them: the previous CTU's unit ``(1, 0)``
-loaded its copy of the rows above into tile rows -2 and -1 of its workspace,
-and copy-out saved tile columns 6 and 7 of those rows with the rest. The
-plan's registers for these 22 samples are not needed.
+SAO columns of the previous CTU's unit ``(1, 0)`` carry them: its luma strip
+of columns 48 to 55 read rows 123 to 127 from both sets as its first cell,
+and the write-back packed columns 54 and 55 of those rows with the rest.
 
 At the left picture edge the first eight luma positions of word 0 (four in
 chroma) are unused.
@@ -351,9 +499,12 @@ writes the previous CTU's entry from its kept header. The parameters read for
 the previous CTU become the above-left ones. In a picture one CTU wide the
 CTU above is the previous CTU, whose entry is written only in that cycle, so
 the scheduler takes its parameters from the kept header instead. For the same
-reason the scheduler keeps the previous CTU's whole header (deblocking
-offsets, disable flag, SAO parameters and ``sao_across`` flags) beside the
-current one, and the left-margin strips use it. An edge takes its offsets and
+reason the scheduler keeps whole headers (deblocking offsets, disable flag,
+SAO parameters and ``sao_across`` flags) of earlier CTUs. Three units are in
+flight, and the output stage of unit (0,1) still outputs columns of the CTU
+two before the newest header, so the scheduler keeps the headers of the last
+three CTUs, and each unit in flight carries the index of its own CTU's header
+and its left CTU's. The left-margin strips use the left CTU's header. An edge takes its offsets and
 disable flag from the CTU that holds its Q side, and a sample takes its SAO
 parameters from its own CTU.
 
@@ -371,11 +522,12 @@ Memories
    * - ``luma_above_0`` to ``_4``
      - fakeram7_256x256
      - 256 x 1,280 bits across five
-     - Luma rows 124 to 127 of the CTU row above
+     - Luma rows 124 to 127 of the CTU row above, margin slots 0 and 1
    * - ``chroma_above_0`` to ``_4``
      - fakeram7_256x256
      - 256 x 1,280 bits across five
-     - Cb and Cr rows 62 and 63, chroma row 61 and luma row 123 before SAO
+     - Cb and Cr rows 62 and 63, chroma row 61 and luma row 123 before SAO,
+       margin slots 2 and 3
    * - ``coding_above_0`` to ``_2``
      - fakeram7_2048x39
      - 2,048 x 117 bits across three
@@ -388,12 +540,15 @@ Memories
    * - ``work_a_0`` to ``_2``, ``work_b_0`` to ``_2``
      - fakeram_256x128
      - two groups of 256 x 384 bits
-     - Working buffer: the unit workspace, two column stores and two row
+     - Working buffer: two unit workspaces, three edge stores and two row
        stores
 
 Every SRAM read is captured in a register in the cycle after the read. The
-path from the SRAM output to that register holds at most eight gate levels,
-and only the working buffer uses them, for its group swap and transpose mux.
+path from the SRAM output to that register holds at most eight gate levels.
+The pass engine's capture register takes the working buffer's groups and a
+tile of either above-row set through one source select, the group swap and
+the transpose mux, and the output stage's capture register through a source
+select and a shift.
 The SRAMs are the kit's abstract models with a typical view only (0.7 V,
 25 C), with 218 ps from clock to read data and 50 ps of setup and hold on
 every input. Every timing figure that rests on them is an estimate.
@@ -406,19 +561,22 @@ within 8 cycles of its read, because the horizontal pass reads again what the
 vertical pass has just written, and a pass must not run ahead of unfiltered
 neighbours.
 
-A pass walks the workspace in cells. A cell is 8 samples along the walk on
-``LUMA_LINES`` lines for luma, or on four lines for chroma, and is one tile
-or a pair of tiles, one from each group. The pass reads one cell every second
-cycle. The boundary operation of a cell filters the edge between the cell
-and the one before it, and in luma an inner operation filters the edge inside
-the cell. With cell ``n`` read in cycle ``2n``:
+A pass walks the unit in lines of cells. A line is a row band for the
+vertical passes and a column strip for the horizontal ones. A cell is 8
+samples along the walk on 8 lines for luma, or on four lines for chroma, and
+is one tile, a pair of tiles, one from each group, or one packed word. The
+first cell of a line lies in a margin. It has no operation of its own and
+holds the P side of the unit's first edge. The pass reads one cell every
+second cycle. The boundary operation of a cell filters the edge between the
+cell and the one before it, and in luma an inner operation filters the edge
+inside the cell. With cell ``n`` read in cycle ``2n``:
 
 ======================  ==========================================================
 Cycle                   Step
 ======================  ==========================================================
-``2n``                  Cell ``n`` read from its group or groups
-``2n+1``                Read data through the group swap and transpose, captured
-                        in the window at the end of the cycle
+``2n``                  Cell ``n`` read from its group, groups or above-row set
+``2n+1``                Read data through the source select, group swap and
+                        transpose, captured in the window at the end of the cycle
 ``2n+2`` to ``2n+4``    Boundary operation of cell ``n``, registered from the
                         capture, in the filter
 ``2n+3`` to ``2n+5``    Inner operation of luma cell ``n``, registered from
@@ -431,101 +589,174 @@ Cycle                   Step
 Each operation starts from registers, and the filters have a latency of three
 cycles. A tile is therefore written back seven cycles after its read, one
 cycle inside the rule. Reads fall on even cycles and writes on odd ones, so a
-pass never meets itself on a port. The next walk over the same tiles reaches
-them at least five cells later, so no tile is read again within 10 cycles,
-after its write-back. The merge takes sample ``i`` of a side from the filter
-only when ``i`` is below that side's filter length, so an operation at bS 0
-changes nothing.
+pass never meets itself on a port. The merge takes sample ``i`` of a side
+from the filter only when ``i`` is below that side's filter length, so an
+operation at bS 0 changes nothing. One filter stage more would move the
+write-back to cycle ``2n+8``, an even cycle, where the pass reads, and the
+next odd cycle is past the rule, so the filters must fit their work into three
+stages.
 
-An assertion in ``ilf_buf_pass`` checks, on both groups, that every tile a
-pass reads is written back to the same word seven cycles later. A second
-assertion in ``ilf_ctu_buffer`` checks that at most one engine drives each
-group's port in a cycle. Both are active in every testbench run.
+The write-back of cell ``n`` needs the boundary operation of cell ``n + 1``,
+so the cells of a line are read back to back and a line never stalls once it
+has started. Between lines the pass engine inserts empty cells, which leave
+both ports free on their read and write cycles. It inserts two after every
+line. It inserts more only while the output stage is working on a unit, has
+words left to read and has none read ahead, or while the input holds a staged
+tile whose word is already released and has found no free cycle for it.
+Neither condition can wait on the passes, and an assertion checks that no
+more than 16 empty cells follow each other. Whatever the streams do, a line
+therefore keeps the timing above. The next line over the same tiles reaches them at
+least five cells later, after their write-back.
 
-One filter stage more would move the write-back to cycle ``2n+8``, an even
-cycle, where the pass reads, and the next odd cycle is past the rule. With the
-walk as built, the filters must therefore fit their work into three stages.
+An assertion in the pass engine checks, on both groups and both above-row
+sets, that every word a pass reads is written back seven cycles later, to the
+target that the table of first and last cells gives, or eight cycles later
+for the second word of a two-word chroma first cell. A second assertion in
+``ilf_ctu_buffer`` checks that at most one engine drives each port in a cycle.
+Both are active in every testbench run, and both are cleared while the core
+is in reset, since a reset ends reads that are never written back.
 
 Walks
 ~~~~~
 
-======================  =================  ====================================
-Pass                    Cell               Walk
-======================  =================  ====================================
-Luma vertical, 4 lines  One tile           Along each tile row, ``tx`` = -1
-                                           to 7
-Luma vertical, 8 lines  Tile pair, 8 rows  Along each 8-row band, ``tx`` = -1
-                                           to 7
-Luma horizontal         Tile pair, 8 rows  Down a strip of ``LUMA_LINES``
-                                           columns, from tile rows -2 and -1
-                                           to 14 and 15
-Chroma vertical         One tile           Along each tile row, ``tx`` = -1
-                                           to 3, Cb then Cr
-Chroma horizontal       Tile pair, 8 rows  Down a 4-column strip, from tile
-                                           rows -2 and -1 to 6 and 7, Cb then
-                                           Cr
-======================  =================  ====================================
+``LUMA_LINES`` is 8. Luma cells are pairs of tiles, and chroma cells of the
+horizontal pass are pairs of tiles 8 columns wide. The chroma filter
+therefore takes two four-line segments an operation, with a decision for
+each.
 
-The first cell of each walk lies in the margin. It has no operation of its
-own and holds the P side of the unit's first edge. The luma horizontal strips
-start 8 columns left of the unit when it has a left neighbour and end at
-column 55, or at the picture's right edge, because columns 56 to 63 wait for
-the next unit's vertical edge. At ``LUMA_LINES`` = 4 each tile pair is therefore read and
-written twice in the horizontal pass, once for each 4-column half, and the
-half that is not filtered is written back unchanged. The chroma horizontal
-strips start 4 chroma columns left of the unit when it has a left neighbour
-and end at chroma column 27.
+======================  =======================  ===============================
+Pass                    Cells                    Lines
+======================  =======================  ===============================
+Luma vertical           Tile pair, 8 rows        Each 8-row band, ``tx`` = -1
+                                                 to 7
+Luma horizontal         Tile pair, 8 columns     Strips ``tx`` = -1 to 6, each
+                                                 from tile rows -2 and -1 to 14
+                                                 and 15
+Chroma vertical         One tile                 Each tile row, ``tx`` = -1 to
+                                                 3, Cb then Cr
+Chroma horizontal       Tile pair, 8 columns,    Strips ``tx`` = 0 to 3, each
+                        or one packed word of    from tile rows -2 and -1 to 6
+                        4 columns                and 7, then the deferred strip
+                                                 of columns -4 to -1, Cb then Cr
+======================  =======================  ===============================
 
-The passes have both ports to themselves for their whole phase, so they never
-stall, and the bounds above hold under any stall of the streams.
+The strips of ``tx`` = -1 (luma) and the 4-column chroma strip are the left
+neighbour's deferred columns. The strips end at column 55 (luma) and 27
+(chroma), or at the picture's right edge, because the columns after them wait
+for the next unit's vertical edge. Where a chroma strip of ``tx`` = 3 covers
+columns 24 to 31, only columns 24 to 27 are filtered and the rest are written
+back unchanged. A chroma strip whose last tile row has no partner, in a unit
+whose chroma height is not a multiple of 8, ends with a one-tile cell. The sources of the first and last cells follow the margins:
 
-Unit phases
------------
+=============================  =====================================  =====================================
+Cell                           Read from                              Written back to
+=============================  =====================================  =====================================
+Luma vertical, ``tx`` = -1     The left neighbour's edge store        The same edge store
+Luma vertical, ``tx`` = 7      Workspace                              The unit's own edge store
+Luma strip -1, rows 0 to 63    The left neighbour's edge store        The unit's own tile column 7
+Luma first cell, top unit      ``luma_above``, rows 124 to 127,       The same words
+                               and row 123 from ``chroma_above``
+Luma first cell, bottom unit   Row store ``T[ux]``                    The same row store
+Luma last cell, top unit       Workspace                              Row store ``T[ux]``
+Chroma vertical, ``tx`` = -1   The left neighbour's margin slot       The same slot
+Chroma first cell, top unit    ``chroma_above``, one or two words     The same words
+Chroma first cell, bottom      Row store ``T[ux]``                    The same row store
+unit
+Chroma deferred strip          The left neighbour's margin slot       The same slot
+=============================  =====================================  =====================================
 
-The table gives each phase of a unit with its working-buffer accesses and its
-cycles. The figures are averages per unit over the workload picture, 512x256
-samples or eight CTUs, at ``LUMA_LINES`` = 4, on the RTL that run 004
-measured. The plan's fixed slot schedule with reserved input and SAO slots is
-not implemented, and this table replaces its port budget.
+A packing stage beside the write-back collects the packed margin words, the
+SAO columns and the right chroma margin, from the cells as they are written
+back, and writes each word once it is complete, on a free cycle of its
+memory.
+
+Port schedule
+-------------
+
+The pass engine has the ports on the cycles of its cells. The input, the
+output stage and the packing stage take the cycles that it leaves free, on
+the group or set that they need, in this order of priority: the input when
+its staging is full, the output stage, the input, and the packing stage.
+The input stages four tiles, and the output stage reads up to one tile row
+ahead of its output. A line of 9 pair cells holds both ports of the working
+buffer for at most 12 cycles in a row, which four staged tiles cover at one
+sample beat a cycle.
+
+The table gives the working-buffer accesses of one unit inside the picture,
+at ``LUMA_LINES`` = 8, counted by the planning model from its walk list of the
+384x384 picture, for a top unit, (1,0) of CTU (0,1), and a bottom unit, (1,1)
+of CTU (0,0). Accesses to the above-row sets do not use the working buffer's
+ports, and the last row gives them apart.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 46 30
+   :widths: 46 18 18 18
 
-   * - Phase
-     - Working-buffer accesses
-     - Cycles
-   * - Input
-     - 192 writes
-     - Overlaps the previous unit's SAO, the two together 1,033 on average
-   * - Copy-in
-     - 108 (top unit) to 214 (bottom unit)
-     - 99
-   * - Above load, top units
-     - 24 writes, and 3 reads of each above-row set
-     - 63
-   * - Passes
-     - 1,344: luma vertical 288, luma horizontal 576, chroma vertical 160,
-       chroma horizontal 320
-     - 907
-   * - Copy-out
-     - 210 (top unit) or 116 (bottom unit)
-     - 109
-   * - Above store, bottom units
-     - 28 reads, and 2 writes of each above-row set
-     - 47
-   * - SAO
-     - About 1,430
-     - About 1,000
+   * - Activity, per unit
+     - Top unit
+     - Bottom unit
+     - Cycles of the pass
+   * - Input writes
+     - 192
+     - 192
+     -
+   * - Luma vertical pass, 72 pair cells and 8 lines
+     - 288
+     - 288
+     - 176
+   * - Luma horizontal pass, 72 pair cells and 8 lines
+     - 256
+     - 288
+     - 176
+   * - Chroma vertical pass, 80 tiles and 16 lines
+     - 128
+     - 128
+     - 224
+   * - Chroma horizontal pass, 40 tile cells, 10 packed words, 10 lines
+     - 128
+     - 148
+     - 140
+   * - Packed margin words
+     - 7
+     - 0
+     -
+   * - SAO reads
+     - 186
+     - 225
+     -
+   * - Total, and share of 1,808 slots in 904 cycles
+     - 1,185 (66%)
+     - 1,269 (70%)
+     - 716
+   * - Above-row set accesses, both sets
+     - 123
+     - 65
+     -
 
-The pass counts follow from the walks. The luma vertical pass takes 144 cells
-of one tile, the luma horizontal pass 144 cells of two tiles (16 strips of 9
-cells), and each chroma pass 80 cells. The tiles of a cell are read once and
-written once, and each cell takes two cycles, so the passes take 896 cycles and a
-short flush. At ``LUMA_LINES`` = 8 the luma passes take 72 cells each and
-the passes need 1,056 accesses in 619 cycles. SAO reads the tiles that hold
-rows ``y - 1`` to ``y + 1`` for every output row ``y``, so it reads most
-tiles several times.
+The pass cycles include two empty cells after every line. The passes take
+716 cycles a unit, and the input and the output each need 768 beats, so the
+streams set the unit period and the passes run inside it. The planning
+model's cycle simulation of the 384x384 picture, with the source always valid
+and the sink always ready, gives unit periods of 822 to 933 cycles, 904 on
+average.
+
+SAO reading
+~~~~~~~~~~~
+
+The output stage reads each word of a region once. It walks the region in
+tile rows, four sample rows at a time, and reads the next tile row while it
+outputs the current one. It keeps in registers the tile row that it outputs,
+the tile row that it reads ahead, and the last sample row of the tile row
+before, about 66 samples wide in luma. The samples that it outputs come from
+its own workspace, from the edge columns that the unit's horizontal pass has
+moved into tile column 7, from the row store, from the SAO columns and right
+chroma margin of the left neighbour, and, for a top unit, from the above-row
+sets. It makes about 186 reads of the working buffer for a top unit and 225
+for a bottom unit.
+
+The input refills a word only once the output stage no longer needs it. The
+output stage releases a tile row of its workspace when it has read it, and the
+words that the unit's passes emptied into margin stores at once.
 
 Throughput
 ----------
@@ -535,37 +766,27 @@ Activity per CTU, at one beat or one operation a cycle               Cycles
 ===================================================================  ======
 Sample input, 80 bits a beat (16,384 luma and 8,192 chroma samples)  3,072
 Coding input, 128 bits a beat (1,024 records and two header beats)   1,026
-Luma filter operations, every 4x4 edge coded, LUMA_LINES = 4         2,048
+Luma filter operations, every 4x4 edge coded, LUMA_LINES = 8         1,024
 Chroma filter operations                                             512
 SAO and output, 8 samples a cycle                                    3,072
 Target                                                               4,000
 ===================================================================  ======
 
 The workload run of the testbench measures the period with the source always
-valid and the sink always ready, and SAO on in every CTU. It prints
-``FIGURE ctu_cycles N``, the mean number of cycles between the completion of
-consecutive CTUs, over the CTUs after the first. The target is 4,000 or
-less.
+valid and the sink always ready, and SAO on in every CTU, on a picture of at
+least three CTU rows and three CTU columns, so that CTUs inside it both load
+and store the rows of the CTU row above. It prints ``FIGURE ctu_cycles N``,
+the mean number of cycles between the completion of consecutive CTUs, over
+the CTUs after the first, and the longest single period. The target is 4,000
+or less.
 
-The RTL as built misses the target. The workload run gave 8,823 cycles a CTU
-at ``LUMA_LINES`` = 4 (run 004), and a workload run at ``LUMA_LINES`` = 8
-gave 7,666. The phases of a unit run one after another, and only the next
-unit's input overlaps the current unit's SAO. Input with SAO, copy-in, the
-passes and copy-out add up to about 2,150 cycles a unit and 8,600 a CTU
-before the above-row transfers, close to the measured 8,823. The passes and
-SAO walk every cell whatever the coding, so the period depends little on the
-coding.
-
-Reaching 4,000 cycles needs a second unit workspace, so that the input and
-SAO of one unit overlap the passes of the next, and an SAO that reads each
-tile about once. The whole-tile margins fill 506 of the 512 words, so a
-second workspace fits only with the plan's densely packed margin words.
-Even with both changes, and SAO at the plan's 290 reads a unit, the
-accesses in the table keep the two ports busy for about 1,090 cycles a unit
-at ``LUMA_LINES`` = 4, about 4,350 cycles a CTU, because the margin moves
-add about 325 accesses a unit. At ``LUMA_LINES`` = 8 the same count is about
-3,780 cycles a CTU. At 4 the margin moves must therefore shrink as well.
-These are counts from the table, not measurements.
+The planning model's cycle simulation of the 384x384 picture gives 3,654
+cycles a CTU on average over the eight CTUs after the first, and 3,827 at the
+longest. With the sink ready 80% of the time and the source valid 90% it
+gives 4,138. These are figures of the model, not of the RTL. The RTL frozen at
+commit ba9d151 implements the earlier design of one workspace and phases run
+one after another, and its workload run gave 8,884 cycles a CTU on the
+384x384 picture (run 016).
 
 Luma lines per cycle
 --------------------
@@ -577,7 +798,13 @@ so an operation of 5 to 7 lines splits a segment from the lines that decide
 it. A strip of 5 to 7 columns also straddles the 8-wide tiles, so that each
 access needs two tiles of one group.
 
-The first synthesis of the whole design decided the setting:
+At 4 lines the horizontal pass reads and writes every tile pair twice, once
+for each 4-column half, and a wider cell does not help: an 8-column cell
+needs four operations, and the next cell's boundary operations end 10
+cycles after the read, past the eight-cycle rule. The passes then need about
+2,000 of the 2,000 slots of a 1,000-cycle unit. At 8 lines they need about
+1,000, so ``LUMA_LINES`` is 8. The first synthesis of the whole design at
+each setting gave:
 
 ================  ================  ================
 Figure            LUMA_LINES = 4    LUMA_LINES = 8
@@ -585,15 +812,104 @@ Figure            LUMA_LINES = 4    LUMA_LINES = 8
 Cells             86,189            112,779
 Cell area (um2)   12,700            16,287
 SLVT share        9.8%              11.8%
-Passes per unit   907 cycles        619 cycles
-Workload period   8,823 cycles      7,666 cycles
 ================  ================  ================
 
-The cell figures come from runs 001 and 002, and the cycle figures from
-workload runs at each setting, run 004 at 4. ``LUMA_LINES`` is 4, because at
-8 the design is over the 100,000-cell ceiling on its planned size, twice the
-50,000-cell estimate. The setting of 8 shortens the passes, but neither
-setting reaches the 4,000-cycle target with the phases as built.
+The cell figures come from runs 001 and 002 on the first design. The
+specification's ceiling on the planned size is 176,000 cells, twice the
+88,000 that synthesis measured at 4 lines (88,104 in run 010).
+
+The table gives where the cells go in the first design, from the synthesized
+netlists at each setting. The netlist is flat and names only flops, clock
+gates and SRAMs by their hierarchy, so ``scripts/unit_cells.py`` assigns each
+other cell to the unit whose named cells its logic cone reaches. The split is
+therefore an estimate, and only the totals come straight from the netlists.
+The revised working buffer has no margin engine, and its pass engine, output
+stage and above-row ports change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Unit
+     - Cells, 4 lines
+     - Flops, 4 lines
+     - Cells, 8 lines
+     - Flops, 8 lines
+   * - Boundary strength
+     - 8,582
+     - 3,054
+     - 8,585
+     - 3,054
+   * - Edge decisions
+     - 2,413
+     - 314
+     - 5,980
+     - 538
+   * - Luma filter array
+     - 20,647
+     - 2,998
+     - 38,382
+     - 4,920
+   * - Chroma filter
+     - 8,707
+     - 1,616
+     - 9,232
+     - 1,462
+   * - SAO
+     - 3,633
+     - 248
+     - 3,688
+     - 248
+   * - Input staging
+     - 2,258
+     - 650
+     - 2,207
+     - 650
+   * - Margin moves
+     - 2,863
+     - 669
+     - 2,595
+     - 669
+   * - Above-row engine
+     - 8,967
+     - 1,965
+     - 9,112
+     - 1,965
+   * - Pass engine control
+     - 12,410
+     - 3,092
+     - 14,842
+     - 3,752
+   * - SAO output stage control
+     - 8,260
+     - 2,162
+     - 8,230
+     - 2,162
+   * - Edge scheduler
+     - 2,624
+     - 811
+     - 2,625
+     - 811
+   * - Port merge of the working buffer
+     - 3,338
+     - 0
+     - 3,419
+     - 0
+   * - APB bridge and registers
+     - 2,134
+     - 1,175
+     - 2,142
+     - 1,174
+   * - Wrappers, synchronizers, top level and shared logic
+     - 1,268
+     - 12
+     - 1,740
+     - 10
+   * - Total
+     - 88,104
+     - 18,766
+     - 112,779
+     - 21,415
 
 Clocks
 ------
@@ -874,3 +1190,4 @@ References
   sections III.1 and III.3.
 - Hardware Design of High-Performance SAO in HEVC Encoder for Ultra HD Video
   Processing in Real Time, sections II and III.
+

@@ -205,3 +205,14 @@ something, a record named after its number and subject.
      - n/a
      - 16,702 um2
      - `015_handoff_constraints.rst <015_handoff_constraints.rst>`__
+   * - 016
+     - 2026-12-21
+     - Testbench with the 384x384 workload and the stall run on the RTL of
+       ba9d151: 8,884 cycles a CTU, longest 9,261, mutants 27 of 30
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `016_workload_three_rows.rst <016_workload_three_rows.rst>`__

@@ -10,9 +10,15 @@ Control is on APB. It is one flat block of about 88,000 synthesized cells and
 
 **The design is not signed off.** The whole sign-off run on the current
 layout (run 013) ended SIGNOFF OPEN: 27 checks pass and one is open, the CTU
-period, 8,823 cycles against the target of 4,000, because the working
-buffer runs its passes one after another. That miss stands in
+period, because the working buffer runs its passes one after another. The
+workload run on a picture of three CTU rows and columns gives 8,884 cycles a
+CTU against the target of 4,000 (run 016). That miss stands in
 `signoff/pending`. The project's own target checks pass on the same layout.
+The specification (`doc/specification.rst`) now describes a revised working
+buffer with two unit workspaces and a three-stage pipeline, reviewed in
+`doc/design_review.rst` (W1 to W13), whose planning model
+(`scripts/buffer_plan.py`) gives about 3,650 cycles a CTU. Its RTL is not
+written yet.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -30,7 +36,7 @@ estimates.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| CTU period, worst-case workload | at most 4,000 cycles | 8,823 cycles | bench, 004 and 013 | missed |
+| CTU period, worst-case workload | at most 4,000 cycles | 8,884 cycles, longest 9,261 (384x384) | bench, 016 | missed |
 | Setup at SS 0.63 V 100 C, 5% OCV, func and shift | slack >= 0 | +38.6 ps func, +170.4 ps shift | 013 | met |
 | Hold at FF, func and shift | slack >= 0 | +7.6 ps in both modes | 013 | met |
 | Placed setup at SS | within 5% of the period (-50 ps) | -19.0 ps, no overflow | 009, 010 | met |
@@ -46,10 +52,10 @@ estimates.
 | Scan shift through every chain | 16 chains | 16 of 16 shift 128 bits | 012, own check | met |
 | No control output unknown after reset | four-state run | passes | RTL, own check | met |
 | Cells | about 50,000 (ceiling 100,000) | 88,104 synthesized | 010 | under the ceiling |
-| Bench runs, gate-level runs | all pass | 12 of 12 on RTL, synthesized and final netlists | 013 | met |
+| Bench runs, gate-level runs | all pass | 12 of 12 on RTL with the current bench (016); on the synthesized and final netlists with the bench before the 384x384 workload and the stall run (013) | 016, 013 | met on RTL, netlists not rerun |
 | Final netlist against the RTL | proved | equiv passes, and rtl passes with 1,659 of 60,344 points on 20,000 random cycles | 013 | met |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | 013 | met |
-| Mutants | 85% overall | 26 of 30 (86.7%), control 100% | 013 | met |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | 016 | met |
+| Mutants | 85% overall | 27 of 30 (90.0%), control 100% | 016 | met |
 | Router violations, DRC, LVS | none | 0 router markers, 0 DRC faults in the 247 of 1,232 windows that the deck ran on, LVS clean | 013 | met |
 
 The RTL is frozen at commit ba9d151 (see `runs/README.rst`): 88,104
