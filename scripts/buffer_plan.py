@@ -5,17 +5,25 @@ import argparse
 import random
 from collections import defaultdict
 
-FIXES = {
+RULES = {
     'sao-rows': 'the SAO columns of every top unit under a CTU row begin at luma row -5 and chroma row -3',
     'corner': 'a top unit reads the left SAO-column words of luma rows 48-63 and chroma rows 24-31, and its '
               'row store takes row 55 columns -10, -9 and chroma row 27 columns -6, -5 from them',
-    'strip-copy': 'the cells of a deferred chroma strip merge into one held copy of their slot word',
-    'right-edge': 'a unit at the right picture edge with a full tile column 7 keeps the deferred strip in '
-                  'its edge store, and its SAO reads it there',
+    'hold-register': 'a read-modify-write of an above-row word takes the rest of the word from a hold '
+                     'register that keeps each write-back',
+    'right-edge': 'a unit at the right picture edge with a full tile column 7 keeps its deferred strip in an '
+                  'edge store, its own (ux = 1) or its left neighbour\'s (ux = 0), and its SAO reads it there',
     'edge-rows': 'the row stores reach the right picture edge',
     'first-free': 'edge stores, row stores and margin slots are each taken first free',
     'chroma-tail': 'a chroma horizontal strip of a unit with 4 chroma rows past its last 8 ends with a one-tile cell',
+    'slot-rows': 'slot words 0 and 1 hold the right chroma margin rows 0 to 15 and 16 to 31 of both planes',
+    'pack-merge': 'the packing stage writes each packed word of a slot by reading the slot word and merging it',
+    'hold-rule': 'extra empty cells only while SAO has nothing read ahead or a released staged tile waits',
+    'hold-full': 'extra empty cells only while SAO has a word it may read now and none read ahead, or the '
+                 'input staging is full and its oldest tile is released',
+    'sao-row-9': 'the SAO columns of a bottom unit begin at luma row -9 and chroma row -5',
 }
+RECOMMENDED = set(RULES) - {'sao-row-9', 'hold-rule'}
 MEMORIES = ('A', 'B', 'LA', 'CA')
 ACTIVITIES = ('input', 'luma vertical', 'luma horizontal', 'chroma vertical', 'chroma horizontal',
               'packing', 'SAO')
@@ -134,12 +142,12 @@ def slot_word(slot, position):
     return ('LA' if slot < 2 else 'CA', 'S', slot, position // 4)
 
 
-def slot_rm(slot, p, r):
-    return slot_word(slot, 4 * (p - 1) + r // 8)
+def sao_position(p, r):
+    return 8 + (r + 16) // 16 if p == 0 else 13 + (r + 8) // 8
 
 
 def slot_sao(slot, p, r):
-    return slot_word(slot, 8 + (r + 16) // 16 if p == 0 else 13 + (r + 8) // 8)
+    return slot_word(slot, sao_position(p, r))
 
 
 def describe(word):
@@ -167,11 +175,11 @@ class Cell:
         return {s for _, _, part, need in self.reads if need is None for s in part}
 
 
-# Plan of the specification, with the chosen fixes
+# Plan of the specification, with the chosen rules
 
 class Plan:
-    def __init__(self, picture, fixes, interleaved=False):
-        self.pic, self.fix, self.static, self.line_count = picture, fixes, [], 0
+    def __init__(self, picture, rules):
+        self.pic, self.fix, self.static, self.line_count = picture, rules, [], 0
         self.final_v = [self.counts(p, 'V') for p in range(3)]
         self.final_h = [self.counts(p, 'H') for p in range(3)]
         self.segments = {(p, d, pos, line) for p in range(3) for d in 'VH'
@@ -183,8 +191,7 @@ class Plan:
         for u in picture.units:
             u.tiles = self.input_plan(u)
             lines = self.vertical(u) + self.luma_horizontal(u) + self.chroma_horizontal(u)
-            order = [ACTIVITIES[i] for i in ((1, 3, 2, 4) if interleaved else (1, 2, 3, 4))]
-            u.lines = [line for name in order for line in lines if line[0].activity == name]
+            u.lines = [line for name in ACTIVITIES[1:5] for line in lines if line[0].activity == name]
             u.sao_reads, u.beats, u.need = self.sao_plan(u)
             u.sao_words = {word for word, _, _ in u.sao_reads}
             for p in range(3):
@@ -216,13 +223,17 @@ class Plan:
     def allocate(self):
         units = self.pic.units
         producers = [u for u in units if u.right]
+        owners = producers + [u for u in units if self.kept_in_edge_store(u) and u.ux == 1]
         if 'first-free' not in self.fix:
-            self.estore = {u.k: 0 if u.ux == 0 else 1 + u.uy for u in producers}
+            self.estore = {u.k: 0 if u.ux == 0 else 1 + u.uy for u in owners}
             self.slot = {u.k: SLOT_TABLE[u.ctu % 2][u.ux, u.uy] for u in producers}
             self.tstore = {u.k: u.ux for u in units if u.below}
             return
-        kept = {u.k: u.right_unit.k + (2 if self.kept_in_edge_store(u.right_unit) else 1) for u in producers}
-        self.estore = self.first_free(3, kept, 'edge store')
+        release = {u.k: u.k + 2 for u in owners}
+        for u in producers:
+            kept = self.kept_in_edge_store(u.right_unit) and u.right_unit.ux == 0
+            release[u.k] = u.right_unit.k + (2 if kept else 1)
+        self.estore = self.first_free(3, release, 'edge store')
         self.slot = self.first_free(4, {u.k: u.right_unit.k + 2 for u in producers}, 'margin slot')
         self.tstore = self.first_free(2, {u.k: u.down.k + 2 for u in units if u.below}, 'row store')
 
@@ -241,8 +252,19 @@ class Plan:
     def row_store(self, u):
         return self.tstore[u.k if u.uy == 0 else u.up.k]
 
+    def rm_position(self, p, r):
+        if 'slot-rows' in self.fix:
+            return 4 * (r // 16) + 2 * (p - 1) + r % 16 // 8
+        return 4 * (p - 1) + r // 8
+
+    def slot_rm(self, slot, p, r):
+        return slot_word(slot, self.rm_position(p, r))
+
     def kept_in_edge_store(self, u):
         return 'right-edge' in self.fix and u.left is not None and not u.right and u.w == 64
+
+    def deferred_store(self, u):
+        return self.estore[u.k if u.ux == 1 else u.left.k]
 
     def t_fits(self, u, engine, s, word):
         if 'edge-rows' not in self.fix and s[1] - u.frame(s[0])[0] >= (56 if s[0] == 0 else 28):
@@ -252,27 +274,29 @@ class Plan:
         if u.Y == 0:
             return 0
         if u.uy == 1:
-            return -8 if p == 0 else -4
+            return (-9 if p == 0 else -5) if 'sao-row-9' in self.fix else (-8 if p == 0 else -4)
         if u.ux == 1 or 'sao-rows' in self.fix:
             return -5 if p == 0 else -3
         return -4 if p == 0 else -2
 
-    def deposit(self, cell, samples, word_of, check_rows=False):
+    def deposit(self, cell, samples, word_of, check_rows=False, position_of=None):
         groups = defaultdict(list)
         for s in samples:
             word = word_of(s)
             if check_rows:
                 self.t_fits(cell.unit, cell.activity, s, word)
-            groups[word].append(s)
-        for word, part in groups.items():
-            cell.deposits.append((word, part))
-            self.pack[cell.unit.k, word].update(part)
+            merge = position_of is not None and 'pack-merge' in self.fix
+            groups[word, position_of(s) if merge else None].append(s)
+        for key, part in groups.items():
+            cell.deposits.append((key, part))
+            self.pack[(cell.unit.k,) + key].update(part)
 
     def sao_columns(self, cell, u, p, x0, y0, y1):
         if u.right:
             origin = u.frame(p)[1]
             part = self.rect(p, x0, x0 + 2, max(y0, origin + self.sao_first(u, p)), y1)
-            self.deposit(cell, part, lambda s: slot_sao(self.slot[u.k], p, s[2] - origin))
+            self.deposit(cell, part, lambda s: slot_sao(self.slot[u.k], p, s[2] - origin),
+                         position_of=lambda s: sao_position(p, s[2] - origin))
 
     def finish(self, line):
         self.line_count += 1
@@ -334,7 +358,9 @@ class Plan:
                         target = t_word(self.row_store(u), 'L', tx, ty)
                         if tx == 7:
                             self.t_fits(u, cell.activity, part[0], target)
-                    elif tx == -1 and not self.kept_in_edge_store(u):
+                    elif tx == -1 and self.kept_in_edge_store(u):
+                        target = e_word(self.deferred_store(u), ty)
+                    elif tx == -1:
                         target = ws_word(u.ws, 0, 7, ty)
                     else:
                         target = source
@@ -367,7 +393,7 @@ class Plan:
                     line.append(cell)
                 elif u.left:
                     cell = Cell(u, activity)
-                    word = slot_rm(self.slot[u.left.k], p, y0 - Y)
+                    word = self.slot_rm(self.slot[u.left.k], p, y0 - Y)
                     part = self.rect(p, X - 4, X, y0, y0 + 4)
                     cell.read(word, part).write(word, part, rmw=True)
                     if 'corner' in self.fix and u.below and ty == 7:
@@ -393,7 +419,8 @@ class Plan:
                         cell.read(word, part).write(target, part)
                     if p > 0 and tx == 3 and u.right:
                         self.deposit(cell, self.rect(p, x0 + 4, x0 + 8, y0, y0 + 4),
-                                     lambda s: slot_rm(self.slot[u.k], p, s[2] - Y))
+                                     lambda s: self.slot_rm(self.slot[u.k], p, s[2] - Y),
+                                     position_of=lambda s: self.rm_position(p, s[2] - Y))
                     line.append(cell)
                 lines.append(self.finish(line))
         return lines
@@ -423,13 +450,13 @@ class Plan:
                     if tx == 3:
                         self.sao_columns(cell, u, p, X + 26, Y - 5, Y)
                     line.append(cell)
-                # Cells of 8 rows; the fix adds a last one of 4 rows where the unit has 4 more
+                # Cells of 8 rows; the rule adds a last one of 4 rows where the unit has 4 more
                 for y0 in range(Y, Y + h - (0 if 'chroma-tail' in self.fix else 7), 8):
                     cell, rows = Cell(u, 'chroma horizontal'), min(8, Y + h - y0)
                     cell.bop = (p, 'H', y0, x0, f1) if y0 > 0 else None
                     last = y0 + 8 >= Y + h
                     if deferred:
-                        word = slot_rm(self.slot[u.left.k], p, y0 - Y)
+                        word = self.slot_rm(self.slot[u.left.k], p, y0 - Y)
                         part = self.rect(p, x0, x1, y0, y0 + rows)
                         cell.read(word, part).write(word, part, rmw=True)
                         if last and u.below:
@@ -496,9 +523,9 @@ class Plan:
             return t_word(index, 'L', c // 8, r // 4) if p == 0 else t_word(index, 'C', p, c // 8)
         if c < 0:
             if p > 0:
-                return slot_rm(self.slot[u.left.k], p, r)
+                return self.slot_rm(self.slot[u.left.k], p, r)
             if self.kept_in_edge_store(u):
-                return e_word(self.estore[u.left.k], r // 4)
+                return e_word(self.deferred_store(u), r // 4)
             return ws_word(u.ws, 0, 7, r // 4)
         return ws_word(u.ws, p, c // 8, r // 4)
 
@@ -614,7 +641,7 @@ class Tracker:
     def cell_write(self, t, cell, word, samples, rmw):
         cell.unit.engine = cell.activity
         base = cell.snap.get(word) if rmw else None
-        if rmw and 'strip-copy' in self.plan.fix and self.writer.get(word) == cell.line:
+        if rmw and 'hold-register' in self.plan.fix and self.writer.get(word) == cell.line:
             base = dict(self.content[word])
         new = {s: cell.after[s] for s in samples if s in cell.after}
         self.store(t, cell.unit, word, new, base, cell.line)
@@ -635,9 +662,10 @@ class Tracker:
 # One access a cycle on each group and above-row set. The coding stream is always ahead, the filters
 # take every edge at its longest reach, and the output queue is the SAO read list gated by tile rows.
 class Simulator:
-    def __init__(self, plan, tracker, ready, valid, seed, hold):
+    def __init__(self, plan, tracker, ready, valid, seed):
         self.plan, self.tracker, self.units = plan, tracker, plan.pic.units
-        self.ready, self.valid, self.rng, self.hold = ready, valid, random.Random(seed), 4 * hold
+        self.ready, self.valid, self.rng = ready, valid, random.Random(seed)
+        self.empty_run = self.empty_longest = 0
         self.counts, self.pack_peak, self.pack_wait = defaultdict(int), defaultdict(int), defaultdict(int)
         n = len(self.units)
         self.reserved, self.events = defaultdict(set), defaultdict(list)
@@ -645,7 +673,7 @@ class Simulator:
         self.accepted, self.written, self.input_done = [0] * n, [0] * n, {}
         self.sao_read_words = defaultdict(set)
         self.pack_buffer, self.pack_queue, self.pack_pending = {}, {}, defaultdict(int)
-        for k, _ in plan.pack:
+        for k, *_ in plan.pack:
             self.pack_pending[k] += 1
         self.pass_unit, self.passes_next, self.line_index, self.decide_at, self.last_write = None, 0, 0, 0, -1
         self.reading, self.read_index, self.out_unit, self.beat_index = None, 0, 0, 0
@@ -674,8 +702,13 @@ class Simulator:
             staged = sum(self.accepted) - 4 * sum(self.written)
             output = self.units[self.out_unit].beats if self.out_unit == self.reading else []
             current = output[self.beat_index] if self.beat_index < len(output) else 0
-            starving = self.reading is not None and self.read_index <= self.units[self.reading].need[current]
-            self.pass_engine(t, staged >= self.hold or starving)
+            reads = self.units[self.reading].sao_reads if self.reading is not None else []
+            starving = bool(reads) and self.read_index <= self.units[self.reading].need[current]
+            waiting = staged >= 16 if 'hold-rule' not in self.plan.fix else self.head_tile() is not None
+            if 'hold-full' in self.plan.fix:
+                starving = starving and reads[self.read_index][2] <= current + 1
+                waiting = staged >= 16 and self.head_tile() is not None
+            self.pass_engine(t, waiting or starving)
             self.pass_events(t)
             self.free = [m for m in MEMORIES if m not in self.reserved.pop(t, set()) and m not in self.used]
             wrote = staged >= 16 and self.input_write(t)
@@ -708,6 +741,8 @@ class Simulator:
                      for access in cell.reads + cell.writes]
             if hold:
                 self.decide_at = t + 2
+                self.empty_run += 1
+                self.empty_longest = max(self.empty_longest, self.empty_run)
             elif any(memory in self.reserved[at] for at, memory in slots):
                 self.decide_at = t + 1
             else:
@@ -724,6 +759,7 @@ class Simulator:
                     self.last_write = max(self.last_write, at)
                 self.decide_at = start + 2 * len(line) + 4
                 self.line_index += 1
+                self.empty_run = 2
         if self.line_index == len(lines) and t > self.last_write:
             self.pass_end[self.pass_unit] = t
             self.pass_unit, self.passes_next = None, self.passes_next + 1
@@ -745,17 +781,21 @@ class Simulator:
     def deposit(self, t, cell):
         # Hand the packing stage its samples from the window or from a word that the cell read
         for target, samples in cell.deposits:
-            key = (cell.unit.k, target)
+            key = (cell.unit.k,) + target
             buffer = self.pack_buffer.setdefault(key, {})
             for s in samples:
-                buffer[s] = cell.after.get(s) or next((v[s] for v in cell.snap.values() if s in v), (-1, -1))
+                buffer[s] = cell.after.get(s) or next((v[s] for v in cell.snap.values() if s in v), None)
+                if buffer[s] is None:
+                    reason = 'packed from a cell that does not hold it'
+                    self.tracker.problem(t, cell.unit, 'packing', s, target[0], reason)
+                    buffer[s] = (-1, -1)
             if len(buffer) == len(self.plan.pack[key]):
                 self.pack_queue[key] = t
         partial = defaultdict(int)
         for key in self.pack_buffer:
             if key not in self.pack_queue:
                 partial[key[1][0] + ' ' + key[1][1]] += 1
-                partial['bits'] += 320 if key[1][0] in 'AB' else 1280
+                partial['bits'] += 320 if key[1][0] in 'AB' or key[2] is not None else 1280
         for kind, number in partial.items():
             self.pack_peak[kind] = max(self.pack_peak[kind], number)
 
@@ -790,12 +830,20 @@ class Simulator:
 
     def pack_write(self, t):
         for key, ready in self.pack_queue.items():
-            k, word = key
-            if word[0] in self.free:
+            k, word, position = key
+            merge = position is not None
+            if word[0] in self.free and not (merge and word[0] in self.reserved[t + 1]):
                 self.free.remove(word[0])
                 del self.pack_queue[key]
                 self.units[k].engine = 'packing'
-                self.tracker.store(t, self.units[k], word, self.pack_buffer.pop(key))
+                if merge:
+                    # Read the slot word now and write it merged in the next cycle, which stays reserved
+                    self.reserved[t + 1].add(word[0])
+                    self.count(self.units[k], 'packing', word)
+                    base = dict(self.tracker.content.get(word, {}))
+                    self.tracker.store(t, self.units[k], word, self.pack_buffer.pop(key), base)
+                else:
+                    self.tracker.store(t, self.units[k], word, self.pack_buffer.pop(key))
                 self.count(self.units[k], 'packing', word)
                 self.pack_pending[k] -= 1
                 self.pack_wait[word[1]] = max(self.pack_wait[word[1]], t - ready)
@@ -896,20 +944,21 @@ def periods(plan, sim):
     for gap in gaps:
         buckets[gap // 50 * 50] += 1
     say(f'  period: unit min {min(gaps)}, mean {sum(gaps) / len(gaps):.0f}, max {max(gaps)}; '
-        f'CTU mean {sum(ctu) / len(ctu):.0f}, longest {max(ctu)} ({len(ctu)} CTUs after the first)')
+        f'CTU mean {sum(ctu) / len(ctu):.0f}, longest {max(ctu)} ({len(ctu)} CTUs after the first); '
+        f'at most {sim.empty_longest} empty cells in a row')
     say('    unit periods: ' + ', '.join(f'{b}-{b + 49}: {c}' for b, c in sorted(buckets.items())))
 
 
-def run(args, width, height, fixes, ready, valid, detail):
-    say(f'\nPicture {width}x{height}, fixes: {", ".join(sorted(fixes)) or "none, plan as specified"}'
+def run(args, width, height, rules, ready, valid, detail):
+    say(f'\nPicture {width}x{height}, rules: {", ".join(sorted(rules)) or "none"}'
         + ('' if ready == 1 and valid == 1 else f', sink ready {ready:.0%}, source valid {valid:.0%}'))
     picture = Picture(width, height)
-    plan = Plan(picture, fixes, args.order == 'interleaved')
+    plan = Plan(picture, rules)
     cells = sum(len(line) for u in picture.units for line in u.lines)
     say(f'  {len(picture.units)} units, {cells} pass cells, {sum(len(u.sao_reads) for u in picture.units)} '
         'SAO reads; simulating')
     tracker = Tracker(plan)
-    sim = Simulator(plan, tracker, ready, valid, args.seed, args.hold)
+    sim = Simulator(plan, tracker, ready, valid, args.seed)
     cycles = sim.run()
     say(f'  {cycles} cycles, {len(plan.static)} static and {len(tracker.found)} tracked violations')
     if detail:
@@ -928,25 +977,22 @@ def main():
     parser = argparse.ArgumentParser(description='Planning model of the working buffer and its margins')
     parser.add_argument('--width', type=int, default=384)
     parser.add_argument('--height', type=int, default=384)
-    parser.add_argument('--plan', choices=('spec', 'fixed'), default='fixed',
-                        help='the plan as specified, or with every fix (default)')
-    parser.add_argument('--fix', action='append', default=[], choices=sorted(FIXES), help='add one fix')
-    parser.add_argument('--drop', action='append', default=[], choices=sorted(FIXES), help='leave one fix out')
-    parser.add_argument('--order', choices=('spec', 'interleaved'), default='spec',
-                        help='pass order: luma V, luma H, chroma V, chroma H, or luma V, chroma V, luma H, chroma H')
-    parser.add_argument('--hold', type=int, default=4, help='staged tiles at which the passes add empty cells')
+    parser.add_argument('--plan', choices=('base', 'fixed'), default='fixed',
+                        help='the walks and stores without any rule below, or with every recommended one')
+    parser.add_argument('--fix', action='append', default=[], choices=sorted(RULES), help='add one rule')
+    parser.add_argument('--drop', action='append', default=[], choices=sorted(RULES), help='leave one rule out')
     parser.add_argument('--ready', type=float, default=0.8, help='sink ready share in the stall run')
     parser.add_argument('--valid', type=float, default=0.9, help='source valid share in the stall run')
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--sizes', action='store_true', help='also run 128x128, 128x384, 384x128 and 320x224')
     args = parser.parse_args()
-    fixes = ((set(FIXES) if args.plan == 'fixed' else set()) | set(args.fix)) - set(args.drop)
-    for name in sorted(fixes):
-        say(f'fix {name}: {FIXES[name]}')
-    run(args, args.width, args.height, fixes, 1.0, 1.0, True)
-    run(args, args.width, args.height, fixes, args.ready, args.valid, False)
+    rules = ((RECOMMENDED if args.plan == 'fixed' else set()) | set(args.fix)) - set(args.drop)
+    for name in sorted(rules):
+        say(f'rule {name}: {RULES[name]}')
+    run(args, args.width, args.height, rules, 1.0, 1.0, True)
+    run(args, args.width, args.height, rules, args.ready, args.valid, False)
     for width, height in ((128, 128), (128, 384), (384, 128), (320, 224)) if args.sizes else ():
-        run(args, width, height, fixes, 1.0, 1.0, False)
+        run(args, width, height, rules, 1.0, 1.0, False)
 
 
 if __name__ == '__main__':
