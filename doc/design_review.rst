@@ -333,7 +333,9 @@ given with the requirements alone to a reviewer who had no part in it. The
 review worked the unit order, picture edges, resets and stalls through the
 specification and recomputed its counts. It found the rows below. The
 specification holds every fix. The RTL of the revision does not exist yet,
-so the tests named in the last column are owed, and none has run.
+so the tests named in the last column are owed, and none has run. The
+planning model, which follows every sample through the stores, found W14 and
+W15 and runs clean with every fix.
 
 .. list-table::
    :header-rows: 1
@@ -351,10 +353,11 @@ so the tests named in the last column are owed, and none has run.
        ever. The same happens when an input stall delays the passes until
        the SAO of the unit before has read its last word
      - High
-     - Extra empty cells only while the output stage has words left to read
-       in its current unit and none read ahead, or while the input holds a
-       staged tile whose word is released. An assertion bounds a run of
-       empty cells at 16
+     - Extra empty cells only while the input's staging is full and its
+       oldest tile's word is released, or while the output stage has a word
+       that it may read now and none read ahead. The first form of this fix
+       let 17 empty cells follow each other in the planning model. An
+       assertion bounds a run of empty cells at 16
      - The first unit of every bench run, the run with random stalls, and
        the assertion
    * - W2
@@ -467,3 +470,18 @@ so the tests named in the last column are owed, and none has run.
      - Low
      - The chroma filter takes two segments an operation
      - The chroma unit bench at two segments
+   * - W14
+     - A picture 184 lines high, whose chroma height is 8 modulo 16. The
+       chroma horizontal strips walk pairs of tile rows, so the edge at
+       chroma row 88 was never filtered (32 segments)
+     - High
+     - A strip whose last tile row has no partner ends with a one-tile cell
+     - The planning model on 128x184, and a bench picture with a height of
+       8 modulo 16
+   * - W15
+     - The SAO columns of a bottom unit were to start at row -9, but no cell
+       of the bottom unit holds row -9
+     - Low
+     - They start at row -8 (chroma -4), and the row store's corner words
+       serve row -9
+     - The planning model

@@ -243,8 +243,8 @@ bottom margin of a top unit is needed by the unit below, two units later.
      - A margin slot in spare words of the above-row SRAMs
      - The chroma vertical pass, as it writes back tile column 3
    * - SAO columns
-     - Luma columns 54 and 55 from row -5 (top unit) or -9 (bottom unit) to
-       row 63, chroma columns 26 and 27 from row -3 or -5 to row 31, 11
+     - Luma columns 54 and 55 from row -5 (top unit) or -8 (bottom unit) to
+       row 63, chroma columns 26 and 27 from row -3 or -4 to row 31, 10
        packed words
      - The same slot
      - The horizontal passes, as they write back tile column 6 (luma) and
@@ -326,7 +326,7 @@ of its kind, and its passes start only when one of each kind that they will
 write is free. A CTU at the right or bottom picture edge can have two units
 or one, so the next producer of a kind can come earlier than the lifetimes
 above suggest, and the flags then hold its passes for part of a period. A row
-store holds 35 words, enough for the right edge.
+store holds 35 words, of which the right edge uses 33.
 
 On the 384x384 workload picture, and on pictures of 128x128, 128x384,
 384x128 and 320x224, the planning model ``scripts/buffer_plan.py`` follows
@@ -444,7 +444,9 @@ working buffer's two.
   gather registers collect the words, one for ``luma_above`` and two for
   ``chroma_above``, whose chunks are 4 columns off the strips, and each word
   is written once it is complete. Luma row 123 waits in the chroma gather
-  registers for the chroma pass.
+  registers for the chroma pass. At the right picture edge a third chroma
+  word is open at once, and the last one is written by read, merge and
+  write.
 - The right chroma margins and the SAO columns occupy four slots of five
   words each at addresses 241 to 250 of both sets, slots 0 and 1 in
   ``luma_above`` and slots 2 and 3 in ``chroma_above``. A slot word holds four
@@ -600,11 +602,12 @@ The write-back of cell ``n`` needs the boundary operation of cell ``n + 1``,
 so the cells of a line are read back to back and a line never stalls once it
 has started. Between lines the pass engine inserts empty cells, which leave
 both ports free on their read and write cycles. It inserts two after every
-line. It inserts more only while the output stage is working on a unit, has
-words left to read and has none read ahead, or while the input holds a staged
-tile whose word is already released and has found no free cycle for it.
-Neither condition can wait on the passes, and an assertion checks that no
-more than 16 empty cells follow each other. Whatever the streams do, a line
+line. It inserts more only while the input's staging is full and its oldest
+tile's word is already released, or while the output stage has a word that
+it may read now and none read ahead. Neither condition can wait on the
+passes. The planning model saw at most 8 empty cells in a row with the
+streams always ready and 13 with stalls, and an assertion checks that no
+more than 16 follow each other. Whatever the streams do, a line
 therefore keeps the timing above. The next line over the same tiles reaches them at
 least five cells later, after their write-back.
 
@@ -724,21 +727,23 @@ ports, and the last row gives them apart.
      - 186
      - 225
      -
-   * - Total, and share of 1,808 slots in 904 cycles
-     - 1,185 (66%)
+   * - Total, and share of 1,810 slots in 905 cycles
+     - 1,185 (65%)
      - 1,269 (70%)
      - 716
    * - Above-row set accesses, both sets
-     - 123
-     - 65
+     - 156
+     - 98
      -
 
 The pass cycles include two empty cells after every line. The passes take
 716 cycles a unit, and the input and the output each need 768 beats, so the
 streams set the unit period and the passes run inside it. The planning
 model's cycle simulation of the 384x384 picture, with the source always valid
-and the sink always ready, gives unit periods of 822 to 933 cycles, 904 on
-average.
+and the sink always ready, gives unit periods of 822 to 931 cycles, 905 on
+average. The period is set by contention during the luma passes, which hold
+both groups on most cycles: there the input loses about 135 cycles a unit to
+a full staging and the output about 115.
 
 SAO reading
 ~~~~~~~~~~~
@@ -780,10 +785,10 @@ the mean number of cycles between the completion of consecutive CTUs, over
 the CTUs after the first, and the longest single period. The target is 4,000
 or less.
 
-The planning model's cycle simulation of the 384x384 picture gives 3,654
-cycles a CTU on average over the eight CTUs after the first, and 3,827 at the
+The planning model's cycle simulation of the 384x384 picture gives 3,658
+cycles a CTU on average over the eight CTUs after the first, and 3,832 at the
 longest. With the sink ready 80% of the time and the source valid 90% it
-gives 4,138. These are figures of the model, not of the RTL. The RTL frozen at
+gives 4,163, since the output alone then needs 3,840. These are figures of the model, not of the RTL. The RTL frozen at
 commit ba9d151 implements the earlier design of one workspace and phases run
 one after another, and its workload run gave 8,884 cycles a CTU on the
 384x384 picture (run 016).

@@ -16,7 +16,7 @@ CTU against the target of 4,000 (run 016). That miss stands in
 `signoff/pending`. The project's own target checks pass on the same layout.
 The specification (`doc/specification.rst`) now describes a revised working
 buffer with two unit workspaces and a three-stage pipeline, reviewed in
-`doc/design_review.rst` (W1 to W13), whose planning model
+`doc/design_review.rst` (W1 to W15), whose planning model
 (`scripts/buffer_plan.py`) gives about 3,650 cycles a CTU. Its RTL is not
 written yet.
 
