@@ -9,7 +9,7 @@ a failing case are kept. The plan was then corrected, and the specification
 holds every fix. A second review of the corrected plan found five more faults,
 S1 to S5. After the first workload run a count of the working buffer found
 R10 to R12, and the revised working buffer was reviewed in the same way
-(W1 to W13, at the end).
+(W1 to W15, at the end).
 
 A fault is high when it gives wrong output or a hazard in normal operation,
 or makes a target unreachable. It is medium when it needs a rarer setting or
