@@ -104,10 +104,12 @@ as they come, prefixed with the step's name, and a failed step fails the
 run. Every step's log is printed whole at the end and kept in `build/ci/`.
 
 On a clean clone of commit 110acf1 with an empty home folder the run passed
-in 19 minutes on this 15-core machine. Other layout and simulation runs
-shared the machine, so the times are approximate: unit benches 4 minutes,
-flow 7, early check 10, and sign-off function checks 19. The mutants take
-nearly all of the function checks' time and set the length of the run.
+in 19 minutes on this 15-core machine, with other layout and simulation runs
+sharing it. A second clean run, of commit b685240 with the 384x384 workload
+and the stall run in the bench, passed in 17 minutes on a machine that ran
+little else: unit benches 3 minutes, flow 5, early check 9, and sign-off
+function checks 17. The mutants take nearly all of the function checks' time
+and set the length of the run.
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a new clone. Each stage runs again when the content of its inputs
