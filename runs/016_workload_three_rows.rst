@@ -55,6 +55,13 @@ reset completes with ``pslverr`` at 1. Three mutants survive:
   reaches it. A picture with a boundary at column 20, outside the interface,
   kills it.
 
-The netlist simulations of the new runs were not part of this run. The
-workload's power activity and the idle ratio, which rest on the workload run,
-were not measured again.
+The sign-off command's gate-level check then ran the twelve runs on the
+synthesized netlist and the final netlist of run 012, from three random
+starts and from all ones, in 11 minutes:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 681 s
+
+The workload's power activity and the idle ratio, which rest on the workload
+run, were not measured again.
