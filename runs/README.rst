@@ -216,3 +216,13 @@ something, a record named after its number and subject.
      - n/a
      - n/a
      - `016_workload_three_rows.rst <016_workload_three_rows.rst>`__
+   * - 017
+     - 2026-12-21
+     - Idle power check on run 012 against the 384x384 workload: 11.13%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `017_idle_three_rows.rst <017_idle_three_rows.rst>`__

@@ -48,7 +48,7 @@ estimates.
 | SLVT share of cells | at most 35% | 16.85% of placed cells | 012, own check | met |
 | Hold buffers | under 10% of cell area | 5.39% of cell area | 012, own check | met |
 | Static IR drop per rail | at most 3% | 2.31% VDD (16.2 mV), 2.16% VSS | 013 | met |
-| Idle standard-cell power | at most 15% of workload | 11.26% (2.18 of 19.35 mW), stream inputs held | 012, own check | met |
+| Idle standard-cell power | at most 15% of workload | 11.13% (2.18 of 19.59 mW), stream inputs held | 017, own check | met |
 | Scan shift through every chain | 16 chains | 16 of 16 shift 128 bits | 012, own check | met |
 | No control output unknown after reset | four-state run | passes | RTL, own check | met |
 | Cells | about 50,000 (ceiling 100,000) | 88,104 synthesized | 010 | under the ceiling |
