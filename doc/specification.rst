@@ -280,7 +280,11 @@ words a word. Word 0 holds the Cb and Cr packed words of rows 0 to 15, and
 word 1 those of rows 16 to 31. Words 2 to 4 hold the SAO columns, luma first,
 and the 16-bit records of the eight chroma edges in the spare quarter of word
 4. The packing stage writes a slot word by reading it, merging its part and
-writing it back, since the SRAMs have no write mask.
+writing it back, since the SRAMs have no write mask. It writes the records
+last in the unit, and the consumer's deferred chroma strip reads them in the
+cycle before its first cell of rows. The packing stage also reads the corner
+samples of the row store from the left neighbour's slot at the start of the
+unit.
 
 Lifetimes
 ~~~~~~~~~
@@ -602,7 +606,8 @@ The write-back of cell ``n`` needs the boundary operation of cell ``n + 1``,
 so the cells of a line are read back to back and a line never stalls once it
 has started. Between lines the pass engine inserts empty cells, which leave
 both ports free on their read and write cycles. It inserts two after every
-line. It inserts more only while the input's staging is full and its oldest
+line, and three after a line of fewer than three cells, whose write-back to
+an above-row word would otherwise meet the next line's first read. It inserts more only while the input's staging is full and its oldest
 tile's word is already released, or while the output stage has a word that
 it may read now and none read ahead. Neither condition can wait on the
 passes. The planning model saw at most 8 empty cells in a row with the
@@ -613,8 +618,10 @@ least five cells later, after their write-back.
 
 An assertion in the pass engine checks, on both groups and both above-row
 sets, that every word a pass reads is written back seven cycles later, to the
-target that the table of first and last cells gives, or eight cycles later
-for the second word of a two-word chroma first cell. A second assertion in
+target that the table of first and last cells gives. Both words of a two-word
+chroma first cell, read in the cycle before the cell's read and in its read
+cycle, are written back in the write-back cycle and the one after it, eight
+cycles after their reads. A second assertion in
 ``ilf_ctu_buffer`` checks that at most one engine drives each port in a cycle.
 Both are active in every testbench run, and both are cleared while the core
 is in reset, since a reset ends reads that are never written back.
