@@ -755,16 +755,32 @@ a full staging and the output about 115.
 SAO reading
 ~~~~~~~~~~~
 
-The output stage reads each word of a region once. It walks the region in
-tile rows, four sample rows at a time, and reads the next tile row while it
-outputs the current one. It keeps in registers the tile row that it outputs,
-the tile row that it reads ahead, and the last sample row of the tile row
-before, about 66 samples wide in luma. The samples that it outputs come from
-its own workspace, from the edge columns that the unit's horizontal pass has
-moved into tile column 7, from the row store, from the SAO columns and right
-chroma margin of the left neighbour, and, for a top unit, from the above-row
-sets. It makes about 186 reads of the working buffer for a top unit and 225
-for a bottom unit.
+The output stage reads each word of a region once and keeps what it still
+needs in registers. It reads the region in tile rows and reads the next tile
+row while it sends the current one. It keeps:
+
+- the next tile row, four lines of 74 samples;
+- the current tile row, four lines of 74, which move up by one at each
+  output row;
+- the row above the output row, and the rows above and below the region, one
+  line of 74 each, read ahead of the region's start and end;
+- the left neighbour's SAO columns (one slot word) and right chroma margin (one
+  plane's half of a slot word);
+- one 1,280-bit capture register.
+
+The lines are 74 samples wide because a luma region at the right picture edge
+runs from column -9 to 63 and needs column -10. A line keeps its samples on
+the region's beat grid, so beat ``b`` of a row takes columns ``8b`` to
+``8b + 9`` of three lines. Each word is captured in the cycle after its read
+through a select of its memory, two to three gates behind the SRAM, and is
+then placed one tile column a cycle. The samples come from the unit's own
+workspace, from the edge columns that the unit's horizontal pass has moved
+into tile column 7, from the row store, from the SAO columns and right chroma
+margin of the left neighbour, and, for a top unit, from the above-row sets.
+The left neighbour's slot words are read when a region starts and again
+where the next slot word starts (luma row 48, chroma row 16). The output
+stage makes about 186 reads of the working buffer for a top unit and 225 for
+a bottom unit.
 
 The input refills a word only once the output stage no longer needs it. The
 output stage releases a tile row of its workspace when it has read it, and the
