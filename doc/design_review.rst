@@ -332,8 +332,15 @@ the passes, a three-stage pipeline and direct use of the above-row SRAMs) was
 given with the requirements alone to a reviewer who had no part in it. The
 review worked the unit order, picture edges, resets and stalls through the
 specification and recomputed its counts. It found the rows below. The
-specification holds every fix. The RTL of the revision does not exist yet,
-so the tests named in the last column are owed, and none has run. The
+specification holds every fix. The RTL of the revision lies on the
+development branch ``buffer-v2`` and is not merged (run 018). There the
+twelve bench runs named in the last column pass, and the assertions named
+there are active in every run and each fires once on a broken copy. The
+cases named in the last column that are not runs of the bench (a picture
+whose last CTU column is 64 wide or less, two pictures of odd unit counts
+back to back, a height of 8 modulo 16) have not been checked to be among the
+pictures that the ``random`` seeds draw, and only the planning model is known
+to cover them. On the main line the tests are owed. The
 planning model, which follows every sample through the stores, found W14 and
 W15 and runs clean with every fix.
 

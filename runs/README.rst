@@ -226,3 +226,14 @@ something, a record named after its number and subject.
      - n/a
      - n/a
      - `017_idle_three_rows.rst <017_idle_three_rows.rst>`__
+   * - 018
+     - 2026-12-21
+     - RTL of the revised working buffer on branch ``buffer-v2``, not
+       merged: 3,574 cycles a CTU; 210,050 cells; placed; mutants 24 of 30
+     - -25.1 ps (est.)
+     - -2,126 ps (est.)
+     - +21.8 ps at SS (est.)
+     - not measured
+     - n/a
+     - 39,238 um2 placed
+     - `018_revised_buffer.rst <018_revised_buffer.rst>`__

@@ -17,8 +17,11 @@ CTU against the target of 4,000 (run 016). That miss stands in
 The specification (`doc/specification.rst`) now describes a revised working
 buffer with two unit workspaces and a three-stage pipeline, reviewed in
 `doc/design_review.rst` (W1 to W15), whose planning model
-(`scripts/buffer_plan.py`) gives about 3,650 cycles a CTU. Its RTL is not
-written yet.
+(`scripts/buffer_plan.py`) gives about 3,650 cycles a CTU. Its RTL lies on
+the development branch `buffer-v2` (run 018): all twelve bench runs pass and
+the workload takes 3,574 cycles a CTU, but it synthesizes to 210,050 cells,
+over the specification's planned 176,000, and its mutant check catches 24 of
+30 against 85%, so it is not merged.
 
 ![Routed layout](doc/images/layout.png)
 
