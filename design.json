@@ -24,7 +24,7 @@
     "rtl/ilf_sao.sv",
     "rtl/ilf_buf_input.sv",
     "rtl/ilf_buf_pass.sv",
-    "rtl/ilf_buf_copy.sv",
+    "rtl/ilf_buf_pack.sv",
     "rtl/ilf_buf_above.sv",
     "rtl/ilf_buf_sao.sv",
     "rtl/ilf_edge_scheduler.sv",

@@ -1,317 +1,382 @@
-// Above-row transfers between the row SRAMs and the workspace
+// Above-row ports and registers
 module ilf_buf_above
   import ilf_buf_pkg::*;
 (
-  input  logic            clk,
-  input  logic            rst,
-  input  logic            scan_en,
+  input  logic           clk,
+  input  logic           rst,
+  input  logic           scan_en,
 
-  input  logic            start,
-  input  logic            store,
-  input  unit_t           unit,
-  output logic            busy,
+  input  logic [1:0]     row_read_valid,
+  input  logic [15:0]    row_read_addr,
+  input  logic [1:0]     row_read_entry,
+  input  logic           row_write_valid,
+  input  logic           row_write_set,
+  input  logic [7:0]     row_write_addr,
+  input  logic           row_write_entry,
+  input  logic [1279:0]  row_write_data,
+  input  logic [127:0]   row_write_mask,
+  input  logic [3:0]     pass_next,
 
-  output logic            read_valid,
-  output tile_place_t       read_tile,
-  input  logic [383:0]    read_data_a,
-  input  logic [383:0]    read_data_b,
+  input  logic           sao_read_valid,
+  input  logic           sao_read_set,
+  input  logic [7:0]     sao_read_addr,
+  output logic           sao_read_grant,
 
-  output logic            write_valid,
-  output tile_place_t       write_tile,
-  output logic [383:0]    write_data,
+  input  logic           wb_valid,
+  input  unit_t          wb_unit,
+  input  cell_tag_t      wb_tag,
+  input  logic [639:0]   wb_samples,
 
-  output logic            luma_ce,
-  output logic            luma_we,
-  output logic            chroma_ce,
-  output logic            chroma_we,
-  output logic [7:0]      row_addr,
-  output logic [1279:0]   row_wdata,
-  input  logic [1279:0]   luma_rdata,
-  input  logic [1279:0]   chroma_rdata
+  input  logic           slot_valid,
+  input  logic [1:0]     slot_index,
+  input  logic [4:0]     slot_position,
+  input  logic [319:0]   slot_data,
+  output logic           slot_ready,
+
+  output logic           busy,
+
+  output row_port_t      luma_port,
+  output row_port_t      chroma_port,
+  input  logic [1279:0]  luma_rdata,
+  input  logic [1279:0]  chroma_rdata
 );
 
-  // Steps of one row word
-  localparam logic [4:0] LAST_STEP = 5'd19;
+  // Parts of the right-edge word written by read, merge and write
+  localparam logic [1:0] PIECE_LUMA = 2'd0;
+  localparam logic [1:0] PIECE_CB = 2'd1;
+  localparam logic [1:0] PIECE_CR = 2'd2;
 
-  // Deposit kinds, two cycles after a read
-  localparam logic [2:0] DEPOSIT_NONE = 3'd0;
-  localparam logic [2:0] DEPOSIT_LUMA_ROW = 3'd1;
-  localparam logic [2:0] DEPOSIT_CHROMA_ROW = 3'd2;
-  localparam logic [2:0] DEPOSIT_TILE = 3'd3;
-  localparam logic [2:0] DEPOSIT_LINE = 3'd4;
-  localparam logic [2:0] DEPOSIT_CB = 3'd5;
-  localparam logic [2:0] DEPOSIT_CR = 3'd6;
+  logic              gated_clk;
 
-  typedef struct packed {
-    logic [2:0] kind;
-    logic [1:0] slot;
-    logic signed [3:0] chunk_tile;
-  } deposit_t;
+  // hold registers; hold 1 is also the luma gather register
+  logic [1279:0]     hold [2];
+  logic [1:0]        capture;
+  logic [1:0]        capture_entry;
+  logic [15:0]       capture_addr;
+  logic [1:0]        load;
+  logic [1:0]        load_set;
+  logic [1:0]        write_load;
+  logic [1:0]        same_word;
+  logic [1279:0]     pass_base;
+  logic [1279:0]     pass_merged;
 
-  logic            gated_clk;
-  logic            storing;
-  logic            walking;
-  logic [4:0]      step;
-  logic [1:0]      word;
-  logic [2:0]      word_index;
-  logic [1279:0]   gearbox;
-  logic [119:0]    carry_cb;
-  logic [119:0]    carry_cr;
-  deposit_t        deposit_now;
-  deposit_t        deposit_1;
-  deposit_t        deposit_2;
-  logic [319:0]    tile_in;
-  logic            deposit_group;
-  logic            last_word;
+  // gather registers of chroma_above and the right-edge part
+  logic [1279:0]     gather [2];
+  logic [119:0]      piece;
+  logic [1:0]        piece_kind;
+  logic [7:0]        piece_addr;
+  logic              piece_pending;
+  logic [7:0]        luma_addr;
+  logic              luma_pending;
+  logic [7:0]        gather_addr [2];
+  logic [1:0]        gather_pending;
 
-  // step decode
-  logic            do_read;
-  logic            do_write;
-  logic            do_luma_row;
-  logic            do_chroma_row;
-  int              tile_index;
-  int              luma_tx;
-  int              chroma_tile;
-  int              chroma_tx;
-  logic            luma_tile_used;
-  logic            chroma_tile_used;
-  tile_place_t       tile_now;
-  logic [383:0]    data_now;
+  // write-back decode
+  logic              luma_cell;
+  logic              chroma_cell;
+  logic [3:0]        strip;
+  logic [2:0]        last_luma_strip;
+  logic [1:0]        last_chroma_strip;
+  logic [7:0]        word_base;
+  logic              luma_done;
+  logic [1:0]        gather_done;
+
+  // port use in this cycle
+  logic              pass_luma;
+  logic              pass_chroma;
+  logic              merge_luma;
+  logic              merge_chroma;
+  logic              sao_luma;
+  logic              sao_chroma;
+  logic              luma_free;
+  logic              chroma_free;
+  logic              write_luma;
+  logic [1:0]        write_gather;
+  logic              start_piece;
+  logic              start_slot;
+
+  // read, merge and write in flight
+  logic              merge_active;
+  logic              merge_set;
+  logic              merge_slot;
+  logic [7:0]        merge_addr;
+  logic [1:0]        merge_quarter;
+  logic [1:0]        merge_kind;
+  logic [1279:0]     merge_data;
+  logic [1279:0]     merge_mask;
+  logic [1279:0]     merged;
 
   ilf_clock_gate gate (
     .clk         (clk),
-    .enable      (busy | start),
+    .enable      (wb_valid | (|row_read_valid) | row_write_valid | (|capture) | busy | slot_valid),
     .reset       (rst),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 
-  // Words 2ux..2ux+1 of the CTU, and the third one on a load or at the right edge
-  assign word_index = {1'b0, unit.ux, 1'b0} + {1'b0, word};
-  assign last_word = storing ? (word == (unit.right_edge ? 2'd2 : 2'd1)) : (word == 2'd2);
+  // Decode the write-back of a last cell of a strip below a CTU row
+  assign luma_cell = wb_valid & wb_unit.ctu_below & wb_tag.last & (wb_tag.pass == PASS_LUMA_HORIZONTAL);
+  assign chroma_cell = wb_valid & wb_unit.ctu_below & wb_tag.last & (wb_tag.pass == PASS_CHROMA_HORIZONTAL);
+  assign strip = 4'(wb_tag.line + 5'sd1);
+  assign last_luma_strip = wb_unit.right ? 3'd6 : 3'(wb_unit.luma_cols - 4'd1);
+  assign last_chroma_strip = 2'(wb_unit.chroma_cols - 3'd1);
+  assign word_base = {wb_unit.ctu_x, wb_unit.ux, 1'b0};
 
-  // Decode the step of a word
+  // Complete a luma word at its fourth tile or the last strip, a chroma word with its last Cr part
+  assign luma_done = luma_cell & ((strip[1:0] == 2'd3) | (strip == {1'b0, last_luma_strip} + 4'd1));
+  assign gather_done[0] = chroma_cell & wb_tag.plane
+                          & (wb_unit.left ? wb_tag.deferred
+                                          : (~wb_tag.deferred & (2'(wb_tag.line) == ((last_chroma_strip < 2'd1) ? last_chroma_strip : 2'd1))));
+  assign gather_done[1] = chroma_cell & wb_tag.plane & ~wb_tag.deferred & (wb_tag.line >= 5'sd1)
+                          & (2'(wb_tag.line) == last_chroma_strip);
+
+  // Find the hold loads of this edge, from a read of either set
   always_comb begin
-    do_read = 1'b0;
-    do_write = 1'b0;
-    do_luma_row = 1'b0;
-    do_chroma_row = 1'b0;
-    tile_index = 0;
-    chroma_tile = 0;
-    tile_now = '0;
-    data_now = '0;
-    deposit_now = '0;
-    luma_tx = 0;
-    chroma_tx = 0;
-    luma_tile_used = 1'b0;
-    chroma_tile_used = 1'b0;
-    if (!storing) begin
-      // load: luma word, its four tiles, chroma word, row 123 and chroma tiles
-      if (step == 5'd0) begin
-        do_luma_row = 1'b1;
-        deposit_now.kind = DEPOSIT_LUMA_ROW;
-      end else if (step >= 5'd3 && step <= 5'd6) begin
-        tile_index = int'(word_index) * 4 + int'(step) - 3;
-        luma_tx = tile_index - 1 - 8 * int'(unit.ux);
-        luma_tile_used = (luma_tx >= 0) && (luma_tx <= 7);
-        do_write = luma_tile_used;
-        tile_now = work_luma(luma_tx, -1);
-        data_now = {64'd0, gearbox[(int'(step) - 3) * 320 +: 320]};
-      end else if (step == 5'd7) begin
-        do_chroma_row = 1'b1;
-        deposit_now.kind = DEPOSIT_CHROMA_ROW;
-      end else if (step >= 5'd10 && step <= 5'd13) begin
-        tile_index = int'(word_index) * 4 + int'(step) - 10;
-        luma_tx = tile_index - 1 - 8 * int'(unit.ux);
-        luma_tile_used = (luma_tx >= 0) && (luma_tx <= 7);
-        do_write = luma_tile_used;
-        tile_now = work_luma(luma_tx, -2);
-        data_now = {64'd0, gearbox[960 + (int'(step) - 10) * 80 +: 80], 240'd0};
-      end else if (step >= 5'd14 && step <= 5'd17) begin
-        chroma_tile = int'(word_index) * 2 - 1 + int'(step[0]);
-        chroma_tx = chroma_tile - 4 * int'(unit.ux);
-        chroma_tile_used = (chroma_tx >= 0) && (chroma_tx <= 3);
-        do_write = chroma_tile_used;
-        tile_now = work_chroma(int'(step >= 5'd16), chroma_tx, -1);
-        data_now = {64'd0, chroma_tile_word(step >= 5'd16, step[0])};
-      end
-    end else begin
-      // store: four rows 124..127 tiles, luma word, row 123, Cb and Cr tiles, chroma word
-      if (step <= 5'd3) begin
-        tile_index = int'(word_index) * 4 + int'(step);
-        luma_tx = tile_index - 1 - 8 * int'(unit.ux);
-        luma_tile_used = (luma_tx <= 7);
-        do_read = luma_tile_used;
-        tile_now = work_luma(luma_tx, 15);
-        deposit_now.kind = luma_tile_used ? DEPOSIT_TILE : DEPOSIT_NONE;
-        deposit_now.slot = step[1:0];
-      end else if (step == 5'd6) begin
-        do_luma_row = 1'b1;
-      end else if (step >= 5'd7 && step <= 5'd10) begin
-        tile_index = int'(word_index) * 4 + int'(step) - 7;
-        luma_tx = tile_index - 1 - 8 * int'(unit.ux);
-        luma_tile_used = (luma_tx <= 7);
-        do_read = luma_tile_used;
-        tile_now = work_luma(luma_tx, 14);
-        deposit_now.kind = luma_tile_used ? DEPOSIT_LINE : DEPOSIT_NONE;
-        deposit_now.slot = 2'(int'(step) - 7);
-      end else if (step >= 5'd11 && step <= 5'd16) begin
-        chroma_tile = int'(word_index) * 2 - 1 + (int'(step) - 11) % 3;
-        chroma_tx = chroma_tile - 4 * int'(unit.ux);
-        chroma_tile_used = (chroma_tx <= 3);
-        do_read = chroma_tile_used;
-        tile_now = work_chroma(int'(step >= 5'd14), chroma_tx, 7);
-        deposit_now.kind = !chroma_tile_used ? DEPOSIT_NONE : (step >= 5'd14) ? DEPOSIT_CR : DEPOSIT_CB;
-        deposit_now.chunk_tile = 4'((int'(step) - 11) % 3 - 1);
-      end else if (step == 5'd19) begin
-        do_chroma_row = 1'b1;
-      end
+    for (int e = 0; e < 2; e++) begin
+      load[e] = (capture[0] && capture_entry[0] == 1'(e)) || (capture[1] && capture_entry[1] == 1'(e));
+      load_set[e] = capture[1] && capture_entry[1] == 1'(e);
+      write_load[e] = row_write_valid && row_write_entry == 1'(e);
+      same_word[e] = (row_write_set == load_set[e])
+                     && (row_write_addr == (load_set[e] ? capture_addr[15:8] : capture_addr[7:0]));
     end
   end
 
-  // Build a chroma tile from two chunks of the word, or the carried half and a chunk
-  function automatic logic [319:0] chroma_tile_word(input logic plane, input logic second);
-    logic [319:0] tile;
-    logic [239:0] low_chunk;
-    logic [239:0] high_chunk;
-    logic [119:0] carried;
-    tile = '0;
-    low_chunk = gearbox[480 * int'(plane) + 240 * int'(second) +: 240];
-    high_chunk = gearbox[480 * int'(plane) +: 240];
-    carried = plane ? carry_cr : carry_cb;
-    for (int r = 0; r < 3; r++) begin
-      for (int c = 0; c < 4; c++) begin
-        if (second) begin
-          tile[((r + 1) * 8 + c) * 10 +: 10] = high_chunk[(r * 8 + c + 4) * 10 +: 10];
-          tile[((r + 1) * 8 + c + 4) * 10 +: 10] = low_chunk[(r * 8 + c) * 10 +: 10];
-        end else begin
-          tile[((r + 1) * 8 + c) * 10 +: 10] = carried[(r * 4 + c) * 10 +: 10];
-          tile[((r + 1) * 8 + c + 4) * 10 +: 10] = high_chunk[(r * 8 + c) * 10 +: 10];
-        end
-      end
+  // Merge a pass write into the word of its hold register
+  assign pass_base = hold[row_write_entry];
+  always_comb begin
+    for (int i = 0; i < 128; i++) begin
+      pass_merged[10 * i +: 10] = row_write_mask[i] ? row_write_data[10 * i +: 10] : pass_base[10 * i +: 10];
     end
-    return tile;
-  endfunction
+  end
 
-  // Step through the words
+  // Load the hold registers from pass reads and writes. A read's load of another word wins over a
+  // write on the same edge; a load of the written word takes the write's samples too.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      busy <= 1'b0;
-      walking <= 1'b0;
-      storing <= 1'b0;
-      step <= 5'd0;
-      word <= 2'd0;
-      read_valid <= 1'b0;
-      write_valid <= 1'b0;
-      luma_ce <= 1'b0;
-      chroma_ce <= 1'b0;
-      luma_we <= 1'b0;
-      chroma_we <= 1'b0;
-      deposit_1 <= '0;
-      deposit_2 <= '0;
+      capture <= 2'b00;
     end else begin
-      read_valid <= walking & do_read;
-      write_valid <= walking & do_write;
-      luma_ce <= walking & do_luma_row;
-      chroma_ce <= walking & do_chroma_row;
-      luma_we <= walking & do_luma_row & storing;
-      chroma_we <= walking & do_chroma_row & storing;
-      deposit_1 <= walking ? deposit_now : '0;
-      deposit_2 <= deposit_1;
-      if (start) begin
-        busy <= 1'b1;
-        walking <= 1'b1;
-        storing <= store;
-        step <= 5'd0;
-        word <= 2'd0;
-      end else if (walking) begin
-        if (step != LAST_STEP) begin
-          step <= step + 5'd1;
-        end else begin
-          step <= 5'd0;
-          word <= word + 2'd1;
-          walking <= ~last_word;
+      capture <= row_read_valid;
+    end
+    capture_entry <= row_read_entry;
+    capture_addr <= row_read_addr;
+
+    for (int e = 0; e < 2; e++) begin
+      for (int i = 0; i < 128; i++) begin
+        if (write_load[e] && row_write_mask[i] && (!load[e] || same_word[e])) begin
+          hold[e][10 * i +: 10] <= row_write_data[10 * i +: 10];
+        end else if (load[e] && load_set[e]) begin
+          hold[e][10 * i +: 10] <= chroma_rdata[10 * i +: 10];
+        end else if (load[e]) begin
+          hold[e][10 * i +: 10] <= luma_rdata[10 * i +: 10];
         end
-      end else if (deposit_1.kind == DEPOSIT_NONE && deposit_2.kind == DEPOSIT_NONE
-                   && !luma_ce && !chroma_ce && !write_valid) begin
-        busy <= 1'b0;
+      end
+    end
+
+    // rows 60 to 63 of the last luma cell, a tile of the luma word
+    for (int i = 0; i < 4; i++) begin
+      if (luma_cell && strip[1:0] == 2'(i)) begin
+        hold[1][320 * i +: 320] <= wb_samples[639:320];
       end
     end
   end
 
-  // Register the requests
+  // Collect row 123 and the chroma chunks of rows 61 to 63
   always_ff @(posedge gated_clk) begin
-    read_tile <= tile_now;
-    write_tile <= tile_now;
-    write_data <= data_now;
-    row_addr <= 8'({unit.ctu_x, 2'b00} + {5'd0, word_index});
-  end
-
-  assign row_wdata = gearbox;
-
-  // Deposit read data into the gearbox
-  always_ff @(posedge gated_clk) begin
-    deposit_group <= read_tile.group;
-  end
-
-  assign tile_in = deposit_group ? read_data_b[319:0] : read_data_a[319:0];
-
-  always_ff @(posedge gated_clk) begin
-    case (deposit_2.kind)
-      DEPOSIT_LUMA_ROW: gearbox <= luma_rdata;
-      DEPOSIT_CHROMA_ROW: gearbox <= chroma_rdata;
-      // Select the slot with a compare per slot rather than a variable base. Yosys turns a variable
-      // base into a shift wider than its source, which Verilator then reads out of range.
-      DEPOSIT_TILE: begin
-        for (int slot = 0; slot < 4; slot++) begin
-          if (deposit_2.slot == 2'(slot)) begin
-            gearbox[320 * slot +: 320] <= tile_in;
-          end
+    for (int j = 0; j < 2; j++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (luma_cell && strip[3:2] == 2'(j) && strip[1:0] == 2'(i)) begin
+          gather[j][960 + 80 * i +: 80] <= wb_samples[240 +: 80];
         end
       end
-      DEPOSIT_LINE: begin
-        for (int slot = 0; slot < 4; slot++) begin
-          if (deposit_2.slot == 2'(slot)) begin
-            gearbox[960 + 80 * slot +: 80] <= tile_in[240 +: 80];
-          end
-        end
-      end
-      DEPOSIT_CB, DEPOSIT_CR: begin
-        // a tile's low half ends chunk t, its high half starts chunk t + 1
-        for (int plane = 0; plane < 2; plane++) begin
-          if ((deposit_2.kind == DEPOSIT_CR) == (plane == 1)) begin
-            for (int r = 0; r < 3; r++) begin
-              for (int c = 0; c < 4; c++) begin
-                case (deposit_2.chunk_tile)
-                  -4'sd1: begin
-                    gearbox[480 * plane + (r * 8 + c) * 10 +: 10] <= tile_in[((r + 1) * 8 + c + 4) * 10 +: 10];
-                  end
-                  4'sd0: begin
-                    gearbox[480 * plane + (r * 8 + c + 4) * 10 +: 10] <= tile_in[((r + 1) * 8 + c) * 10 +: 10];
-                    gearbox[480 * plane + 240 + (r * 8 + c) * 10 +: 10] <= tile_in[((r + 1) * 8 + c + 4) * 10 +: 10];
-                  end
-                  default: begin
-                    gearbox[480 * plane + 240 + (r * 8 + c + 4) * 10 +: 10] <= tile_in[((r + 1) * 8 + c) * 10 +: 10];
-                  end
-                endcase
-              end
+      for (int p = 0; p < 2; p++) begin
+        for (int h = 0; h < 2; h++) begin
+          for (int r = 0; r < 3; r++) begin
+            // columns 4 to 7 of chunk 2j + h from columns 0 to 3 of strip 2j + h
+            if (chroma_cell && !wb_tag.deferred && wb_tag.plane == 1'(p) && wb_tag.line == 5'(2 * j + h)) begin
+              gather[j][480 * p + 240 * h + 10 * (8 * r + 4) +: 40] <= wb_samples[10 * (8 * (5 + r)) +: 40];
+            end
+            // columns 0 to 3 of chunk 2j + h from columns 4 to 7 of the strip before, or of the deferred strip
+            if (chroma_cell && !wb_tag.deferred && wb_tag.plane == 1'(p) && wb_tag.line == 5'(2 * j + h - 1)) begin
+              gather[j][480 * p + 240 * h + 10 * (8 * r) +: 40] <= wb_samples[10 * (8 * (5 + r) + 4) +: 40];
+            end
+            if (chroma_cell && wb_tag.deferred && wb_tag.plane == 1'(p) && j == 0 && h == 0) begin
+              gather[j][480 * p + 10 * (8 * r) +: 40] <= wb_samples[10 * (8 * (5 + r)) +: 40];
             end
           end
         end
       end
-      default: gearbox <= gearbox;
-    endcase
+    end
+
+    // right-edge word: row 123 of strip 7, columns 60 to 63 of chroma strip 3
+    if (luma_cell && strip[3]) begin
+      piece[79:0] <= wb_samples[240 +: 80];
+      piece_kind <= PIECE_LUMA;
+      piece_addr <= word_base + 8'd2;
+    end
+    for (int r = 0; r < 3; r++) begin
+      if (chroma_cell && !wb_tag.deferred && !wb_unit.right && wb_tag.line == 5'sd3) begin
+        piece[40 * r +: 40] <= wb_samples[10 * (8 * (5 + r) + 4) +: 40];
+      end
+    end
+    if (chroma_cell && !wb_tag.deferred && !wb_unit.right && wb_tag.line == 5'sd3) begin
+      piece_kind <= wb_tag.plane ? PIECE_CR : PIECE_CB;
+      piece_addr <= word_base + 8'd2;
+    end
+
+    // word addresses, 4 cx + 2 ux + j
+    if (luma_done) begin
+      luma_addr <= word_base + {6'd0, strip[3:2]};
+    end
+    for (int j = 0; j < 2; j++) begin
+      if (gather_done[j]) begin
+        gather_addr[j] <= word_base + 8'(j);
+      end
+    end
   end
 
-  // Carry the upper halves of the second chunks into the next word
+  // Share out the ports: pass, then the merge write, the output stage, and the queue
+  assign pass_luma = row_read_valid[0] | (row_write_valid & ~row_write_set);
+  assign pass_chroma = row_read_valid[1] | (row_write_valid & row_write_set);
+  assign merge_luma = merge_active & ~merge_set;
+  assign merge_chroma = merge_active & merge_set;
+  assign sao_luma = sao_read_valid & ~sao_read_set & ~pass_luma & ~merge_luma;
+  assign sao_chroma = sao_read_valid & sao_read_set & ~pass_chroma & ~merge_chroma;
+  assign sao_read_grant = sao_luma | sao_chroma;
+  assign luma_free = ~pass_luma & ~merge_luma & ~sao_luma;
+  assign chroma_free = ~pass_chroma & ~merge_chroma & ~sao_chroma;
+
+  // Queue: gather words, then the right-edge part, then slot quarters; a merge read starts only
+  // when the pass leaves the set free in the next cycle
+  assign write_luma = luma_free & luma_pending;
+  assign write_gather[1] = chroma_free & gather_pending[1];
+  assign write_gather[0] = chroma_free & gather_pending[0] & ~gather_pending[1];
+  assign start_piece = chroma_free & piece_pending & ~(|gather_pending) & ~pass_next[MEM_CA];
+  assign start_slot = slot_valid & ~start_piece
+                      & (slot_index[1] ? (chroma_free & ~(|gather_pending) & ~pass_next[MEM_CA])
+                                       : (luma_free & ~luma_pending & ~pass_next[MEM_LA]));
+  assign slot_ready = start_slot;
+
+  // Track the queue
   always_ff @(posedge gated_clk) begin
-    if (walking && !storing && step == 5'd17) begin
-      for (int r = 0; r < 3; r++) begin
-        for (int c = 0; c < 4; c++) begin
-          carry_cb[(r * 4 + c) * 10 +: 10] <= gearbox[240 + (r * 8 + c + 4) * 10 +: 10];
-          carry_cr[(r * 4 + c) * 10 +: 10] <= gearbox[720 + (r * 8 + c + 4) * 10 +: 10];
-        end
+    if (rst) begin
+      luma_pending <= 1'b0;
+      gather_pending <= 2'b00;
+      piece_pending <= 1'b0;
+      merge_active <= 1'b0;
+    end else begin
+      luma_pending <= luma_done | (luma_pending & ~write_luma);
+      for (int j = 0; j < 2; j++) begin
+        gather_pending[j] <= gather_done[j] | (gather_pending[j] & ~write_gather[j]);
       end
+      piece_pending <= (luma_cell & strip[3])
+                       | (chroma_cell & ~wb_tag.deferred & ~wb_unit.right & (wb_tag.line == 5'sd3))
+                       | (piece_pending & ~start_piece);
+      merge_active <= start_piece | start_slot;
+    end
+    if (start_piece | start_slot) begin
+      merge_set <= start_slot ? slot_index[1] : 1'b1;
+      merge_slot <= start_slot;
+      merge_addr <= start_slot ? slot_addr(slot_index, int'(slot_position[4:2])) : piece_addr;
+      merge_quarter <= slot_position[1:0];
+      merge_kind <= piece_kind;
+    end
+  end
+
+  // Merge the word read in the cycle before: a slot quarter, or a part of the right-edge word
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      merge_data[320 * q +: 320] = slot_data;
+      merge_mask[320 * q +: 320] = {320{merge_slot && merge_quarter == 2'(q)}};
+    end
+    if (!merge_slot) begin
+      for (int r = 0; r < 3; r++) begin
+        merge_data[10 * (8 * r) +: 40] = piece[40 * r +: 40];
+        merge_mask[10 * (8 * r) +: 40] = {40{merge_kind == PIECE_CB}};
+        merge_data[480 + 10 * (8 * r) +: 40] = piece[40 * r +: 40];
+        merge_mask[480 + 10 * (8 * r) +: 40] = {40{merge_kind == PIECE_CR}};
+      end
+      merge_data[960 +: 80] = piece[79:0];
+      merge_mask[960 +: 80] = {80{merge_kind == PIECE_LUMA}};
+    end
+  end
+  assign merged = (merge_mask & merge_data) | (~merge_mask & (merge_set ? chroma_rdata : luma_rdata));
+
+  // Drive luma_above
+  always_comb begin
+    luma_port.ce = pass_luma | merge_luma | sao_luma | write_luma | (start_slot & ~slot_index[1]);
+    luma_port.we = (row_write_valid & ~row_write_set) | merge_luma | write_luma;
+    if (row_read_valid[0]) begin
+      luma_port.addr = row_read_addr[7:0];
+    end else if (row_write_valid && !row_write_set) begin
+      luma_port.addr = row_write_addr;
+    end else if (merge_luma) begin
+      luma_port.addr = merge_addr;
+    end else if (sao_luma) begin
+      luma_port.addr = sao_read_addr;
+    end else if (write_luma) begin
+      luma_port.addr = luma_addr;
+    end else begin
+      luma_port.addr = slot_addr(slot_index, int'(slot_position[4:2]));
+    end
+    if (pass_luma) begin
+      luma_port.wdata = pass_merged;
+    end else if (merge_luma) begin
+      luma_port.wdata = merged;
+    end else begin
+      luma_port.wdata = hold[1];
+    end
+  end
+
+  // Drive chroma_above
+  always_comb begin
+    chroma_port.ce = pass_chroma | merge_chroma | sao_chroma | (|write_gather) | start_piece
+                     | (start_slot & slot_index[1]);
+    chroma_port.we = (row_write_valid & row_write_set) | merge_chroma | (|write_gather);
+    if (row_read_valid[1]) begin
+      chroma_port.addr = row_read_addr[15:8];
+    end else if (row_write_valid && row_write_set) begin
+      chroma_port.addr = row_write_addr;
+    end else if (merge_chroma) begin
+      chroma_port.addr = merge_addr;
+    end else if (sao_chroma) begin
+      chroma_port.addr = sao_read_addr;
+    end else if (write_gather[1]) begin
+      chroma_port.addr = gather_addr[1];
+    end else if (write_gather[0]) begin
+      chroma_port.addr = gather_addr[0];
+    end else if (start_piece) begin
+      chroma_port.addr = piece_addr;
+    end else begin
+      chroma_port.addr = slot_addr(slot_index, int'(slot_position[4:2]));
+    end
+    if (pass_chroma) begin
+      chroma_port.wdata = pass_merged;
+    end else if (merge_chroma) begin
+      chroma_port.wdata = merged;
+    end else if (write_gather[1]) begin
+      chroma_port.wdata = gather[1];
+    end else begin
+      chroma_port.wdata = gather[0];
+    end
+  end
+
+  assign busy = luma_pending | (|gather_pending) | piece_pending | merge_active;
+
+  // Check that the pass never meets itself on a set and no register is refilled before its word is written
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(row_write_valid && row_read_valid[row_write_set]))
+        else $error("pass reads and writes above-row set %0d in one cycle", row_write_set);
+      assert (!(row_read_valid == 2'b11 && row_read_entry[0] == row_read_entry[1]))
+        else $error("pass loads hold register %0d from both sets at once", row_read_entry[0]);
+      assert (!(luma_cell && luma_pending))
+        else $error("luma gather register refilled before its word is written");
+      assert (!((luma_cell || luma_pending) && (load[1] || write_load[1])))
+        else $error("pass uses hold register 1 while it gathers a luma word");
+      assert ((gather_done & gather_pending) == 2'b00)
+        else $error("chroma gather word %b completed again before it is written", gather_done & gather_pending);
+      assert (!(piece_pending && ((luma_cell && strip[3]) || (chroma_cell && !wb_tag.deferred && !wb_unit.right && wb_tag.line == 5'sd3))))
+        else $error("right-edge part taken before the last one is written");
     end
   end
 

@@ -1,7 +1,36 @@
 // Working-buffer map and unit geometry
 package ilf_buf_pkg;
 
-  // place of a tile in the working buffer
+  // memories behind the buffer's ports
+  localparam int MEM_A = 0;
+  localparam int MEM_B = 1;
+  localparam int MEM_LA = 2;
+  localparam int MEM_CA = 3;
+
+  // passes of the pass engine
+  localparam logic [1:0] PASS_LUMA_VERTICAL = 2'd0;
+  localparam logic [1:0] PASS_LUMA_HORIZONTAL = 2'd1;
+  localparam logic [1:0] PASS_CHROMA_VERTICAL = 2'd2;
+  localparam logic [1:0] PASS_CHROMA_HORIZONTAL = 2'd3;
+
+  // store areas of each group
+  localparam int WORK_WORDS = 96;
+  localparam int WORK_CHROMA = 64;
+  localparam int EDGE_BASE = 192;
+  localparam int EDGE_WORDS = 8;
+  localparam int ROW_BASE = 216;
+  localparam int ROW_WORDS = 17;
+
+  // margin slots in the spare words of the above-row sets
+  localparam int SLOT_BASE = 241;
+  localparam int SLOT_WORDS = 5;
+
+  // packed-word positions inside a slot: right chroma margin, SAO columns, edge records
+  localparam int SLOT_LUMA_SAO = 8;
+  localparam int SLOT_CHROMA_SAO = 13;
+  localparam int SLOT_RECORDS = 18;
+
+  // place of a tile or packed word in the working buffer
   typedef struct packed {
     logic       group;
     logic [7:0] addr;
@@ -15,7 +44,15 @@ package ilf_buf_pkg;
     logic [383:0] wdata;
   } port_t;
 
-  // unit in processing
+  // request on one above-row set
+  typedef struct packed {
+    logic          ce;
+    logic          we;
+    logic [7:0]    addr;
+    logic [1279:0] wdata;
+  } row_port_t;
+
+  // unit in one stage of the pipeline
   typedef struct packed {
     logic [5:0]  ctu_x;
     logic [5:0]  ctu_y;
@@ -27,74 +64,103 @@ package ilf_buf_pkg;
     logic [4:0]  luma_rows;
     logic [2:0]  chroma_cols;
     logic [3:0]  chroma_rows;
-    logic [5:0]  chroma_halves;
+    logic        ws;
     logic        left;
+    logic        right;
     logic        top;
-    logic        right_edge;
-    logic        bottom_edge;
-    logic        last_ctu_row;
+    logic        below;
+    logic        ctu_below;
+    logic        kept;
+    logic [1:0]  edge_own;
+    logic [1:0]  edge_left;
+    logic [1:0]  edge_deferred;
+    logic [1:0]  slot_own;
+    logic [1:0]  slot_left;
+    logic        row_store;
+    logic        ctu_end;
+    logic        picture_end;
+    logic        picture_first;
   } unit_t;
 
-  // workspace, column store and row store bases
-  localparam int WORK_CHROMA_BASE = 95;
-  localparam int COLUMN_BASE = 145;
-  localparam int COLUMN_WORDS = 29;
-  localparam int COLUMN_CHROMA = 19;
-  localparam int ROW_BASE = 203;
-  localparam int ROW_WORDS = 25;
-  localparam int ROW_CHROMA = 15;
+  // cell handed from the pass engine's write-back to the packing stage and the gather registers
+  typedef struct packed {
+    logic [1:0]        pass;
+    logic              plane;
+    logic signed [4:0] line;
+    logic signed [5:0] index;
+    logic              last;
+    logic              deferred;
+  } cell_tag_t;
 
-  // Pair consecutive indices on one word: neighbours in a row, or across a
-  // row end of odd length, always lie in different groups.
-  function automatic tile_place_t place(input int base, input int index, input int tx, input int ty);
-    tile_place_t place_of_tile;
-    place_of_tile.group = 1'((tx + ty) & 1);
-    place_of_tile.addr = 8'(base + (index >> 1));
-    return place_of_tile;
+  // workspace s, luma tile (tx, ty), tx 0..7, ty 0..15
+  function automatic tile_place_t work_luma(input logic s, input int tx, input int ty);
+    tile_place_t place;
+    place.group = 1'((tx + ty) & 1);
+    place.addr = 8'(WORK_WORDS * s + ((8 * ty + tx) >> 1));
+    return place;
   endfunction
 
-  // workspace luma, tx -2..7, ty -3..15
-  function automatic tile_place_t work_luma(input int tx, input int ty);
-    return place(0, (ty + 3) * 10 + tx + 2, tx, ty);
+  // workspace s, chroma tile of plane (0 Cb, 1 Cr), tx 0..3, ty 0..7
+  function automatic tile_place_t work_chroma(input logic s, input logic plane, input int tx, input int ty);
+    tile_place_t place;
+    place.group = 1'((tx + ty) & 1);
+    place.addr = 8'(WORK_WORDS * s + WORK_CHROMA + ((32 * plane + 4 * ty + tx) >> 1));
+    return place;
   endfunction
 
-  // workspace chroma, plane 0 Cb or 1 Cr, tx -1..3, ty -2..7
-  function automatic tile_place_t work_chroma(input int plane, input int tx, input int ty);
-    return place(WORK_CHROMA_BASE, (plane * 10 + ty + 2) * 5 + tx + 1, tx, ty);
+  // edge store e, tile of tile column 7, ty 0..15
+  function automatic tile_place_t edge_tile(input logic [1:0] e, input int ty);
+    tile_place_t place;
+    place.group = 1'((ty + 1) & 1);
+    place.addr = 8'(EDGE_BASE + EDGE_WORDS * e + (ty >> 1));
+    return place;
   endfunction
 
-  // column store of unit row uy, luma tx 6..7, ty -3..15
-  function automatic tile_place_t column_luma(input int uy, input int tx, input int ty);
-    return place(COLUMN_BASE + uy * COLUMN_WORDS, (ty + 3) * 2 + tx - 6, tx, ty);
+  // row store t, luma tile of rows 56..63, tx -1..7, ty 14 or 15
+  function automatic tile_place_t row_luma(input logic t, input int tx, input int ty);
+    tile_place_t place;
+    place.group = 1'((tx + ty) & 1);
+    place.addr = 8'(ROW_BASE + ROW_WORDS * t + tx + 1);
+    return place;
   endfunction
 
-  // column store chroma, tx 3, ty -2..7
-  function automatic tile_place_t column_chroma(input int uy, input int plane, input int ty);
-    return place(COLUMN_BASE + uy * COLUMN_WORDS + COLUMN_CHROMA, plane * 10 + ty + 2, 3, ty);
+  // row store t, chroma tile of rows 28..31, plane 0 Cb or 1 Cr, tx 0..3
+  function automatic tile_place_t row_chroma(input logic t, input logic plane, input int tx);
+    tile_place_t place;
+    place.group = 1'((tx + 1) & 1);
+    place.addr = 8'(ROW_BASE + ROW_WORDS * t + 9 + 2 * plane + (tx >> 1));
+    return place;
   endfunction
 
-  // row store of unit column ux, luma tx -2..7, ty 13..15
-  function automatic tile_place_t row_luma(input int ux, input int tx, input int ty);
-    return place(ROW_BASE + ux * ROW_WORDS, (ty - 13) * 10 + tx + 2, tx, ty);
+  // row store t, packed columns -4..-1 of chroma rows 28..31, Cb in rows 0..3, Cr in rows 4..7
+  function automatic tile_place_t row_deferred(input logic t);
+    tile_place_t place;
+    place.group = 1'b0;
+    place.addr = 8'(ROW_BASE + ROW_WORDS * t + 13);
+    return place;
   endfunction
 
-  // row store chroma, tx -1..3, ty 6..7
-  function automatic tile_place_t row_chroma(input int ux, input int plane, input int tx, input int ty);
-    return place(ROW_BASE + ux * ROW_WORDS + ROW_CHROMA, (plane * 2 + ty - 6) * 5 + tx + 1, tx, ty);
+  // row store t, packed row word r: luma row 55 from column -10 in 0..2, Cb then Cr row 27 from column -6 in 3..5
+  function automatic tile_place_t row_packed(input logic t, input int r);
+    tile_place_t place;
+    place.group = 1'(r & 1);
+    place.addr = 8'(ROW_BASE + ROW_WORDS * t + 14 + (r >> 1) - (r & 1));
+    return place;
   endfunction
 
-  // Turn a one-tile access into the request of one group
-  function automatic port_t single_access(input logic valid, input logic write, input tile_place_t place_of_tile,
-                                          input logic [383:0] data, input logic group);
-    port_t request;
-    request = '0;
-    if (valid && place_of_tile.group == group) begin
-      request.ce = 1'b1;
-      request.we = write;
-      request.addr = place_of_tile.addr;
-      request.wdata = data;
-    end
-    return request;
+  // address of word w of margin slot m; slots 0 and 1 lie in luma_above, 2 and 3 in chroma_above
+  function automatic logic [7:0] slot_addr(input logic [1:0] m, input int w);
+    return 8'(SLOT_BASE + SLOT_WORDS * m[0] + w);
+  endfunction
+
+  // slot position of the right chroma margin of plane (0 Cb, 1 Cr), chroma row r 0..31
+  function automatic int slot_margin_position(input logic plane, input int r);
+    return 4 * (r / 16) + 2 * plane + (r % 16) / 8;
+  endfunction
+
+  // slot position of the SAO columns, luma row r -16..63 or chroma row r -8..31
+  function automatic int slot_sao_position(input logic chroma, input int r);
+    return chroma ? SLOT_CHROMA_SAO + (r + 8) / 8 : SLOT_LUMA_SAO + (r + 16) / 16;
   endfunction
 
 endpackage

@@ -1,9 +1,9 @@
-// CTU buffer: working buffer, row memories and their engines
+// CTU buffer: working buffer, above-row sets and their engines
 module ilf_ctu_buffer
   import ilf_pkg::*;
   import ilf_buf_pkg::*;
 #(
-  parameter int LUMA_LINES = 4
+  parameter int LUMA_LINES = 8
 ) (
   input  logic           clk,
   input  logic           rst,
@@ -21,30 +21,28 @@ module ilf_ctu_buffer
   input  logic           flt_ready,
   output logic [79:0]    flt_data,
 
-  input  unit_t          unit,
   input  logic           start_input,
-  input  logic           start_copy,
-  input  logic           copy_outward,
-  input  logic           start_above,
-  input  logic           above_store,
-  input  logic           start_pass,
-  input  logic           start_sao,
-  input  logic           sao_ctu_end,
-  input  logic           sao_picture_end,
-  input  logic           sao_picture_first,
+  input  unit_t          input_unit,
   output logic           input_busy,
-  output logic           copy_busy,
-  output logic           above_busy,
+
+  input  logic           start_pass,
+  input  unit_t          pass_unit,
+  input  header0_t       pass_header,
+  input  header0_t       pass_left_header,
   output logic           pass_busy,
+  output logic           pack_busy,
+
+  input  logic           start_sao,
+  input  unit_t          sao_unit,
+  input  logic [255:0]   sao_header,
+  input  logic [255:0]   sao_left_header,
+  input  logic [96:0]    sao_above_params,
+  input  logic [96:0]    sao_above_left_params,
   output logic           sao_busy,
+
   output logic           ctu_done,
   output logic           picture_done,
   output logic           first_ctu_done,
-
-  input  logic [255:0]   header,
-  input  logic [255:0]   previous_header,
-  input  logic [96:0]    above_params,
-  input  logic [96:0]    above_left_params,
 
   input  logic           sao_above_ce,
   input  logic           sao_above_we,
@@ -64,182 +62,271 @@ module ilf_ctu_buffer
   input  logic [38:0]    vb_y
 );
 
-  logic [383:0]  read_data_a;
-  logic [383:0]  read_data_b;
+  // working buffer
   port_t         port_a;
   port_t         port_b;
-
-  // engine requests
-  logic          input_write_valid;
-  logic          input_write_urgent;
-  tile_place_t     input_write_tile;
-  logic [383:0]  input_write_data;
-  logic          copy_read_valid;
-  tile_place_t     copy_read_tile;
-  logic          copy_write_valid;
-  tile_place_t     copy_write_tile;
-  logic [383:0]  copy_write_data;
-  logic          above_read_valid;
-  tile_place_t     above_read_tile;
-  logic          above_write_valid;
-  tile_place_t     above_write_tile;
-  logic [383:0]  above_write_data;
+  logic [383:0]  read_data_a;
+  logic [383:0]  read_data_b;
   port_t         pass_port_a;
   port_t         pass_port_b;
-  port_t         sao_port_a;
-  port_t         sao_port_b;
-  logic          output_walking;
-  logic [1:0]    output_plane;
-  logic signed [7:0] output_row;
+  logic [3:0]    pass_next;
 
-  // row memories
-  logic          luma_row_ce;
-  logic          luma_row_we;
-  logic          chroma_row_ce;
-  logic          chroma_row_we;
-  logic [7:0]    row_addr;
-  logic [1279:0] row_wdata;
-  logic [1279:0] luma_row_rdata;
-  logic [1279:0] chroma_row_rdata;
+  // input requests
+  logic          input_write_valid;
+  logic          input_write_group;
+  logic [7:0]    input_write_addr;
+  logic [383:0]  input_write_data;
+  logic          input_grant;
+  logic          input_urgent;
+  logic          input_waiting;
+
+  // output stage requests and release
+  logic          sao_read_valid;
+  logic [1:0]    sao_read_mem;
+  logic [7:0]    sao_read_addr;
+  logic          sao_grant;
+  logic          above_grant;
+  logic          release_active;
+  logic          release_ws;
+  logic [1:0]    release_plane;
+  logic [4:0]    release_rows;
+  logic          output_starving;
+
+  // packing stage requests
+  logic          pack_write_valid;
+  logic          pack_write_group;
+  logic [7:0]    pack_write_addr;
+  logic [383:0]  pack_write_data;
+  logic          pack_grant;
+  logic          slot_valid;
+  logic [1:0]    slot_index;
+  logic [4:0]    slot_position;
+  logic [319:0]  slot_data;
+  logic          slot_ready;
+
+  // pass write-back and above-row requests
+  logic          wb_valid;
+  unit_t         wb_unit;
+  cell_tag_t     wb_tag;
+  logic [639:0]  wb_samples;
+  logic [319:0]  wb_extra;
+  logic [127:0]  wb_attrs;
+  logic [1:0]    row_read_valid;
+  logic [15:0]   row_read_addr;
+  logic [1:0]    row_read_entry;
+  logic          row_write_valid;
+  logic          row_write_set;
+  logic [7:0]    row_write_addr;
+  logic          row_write_entry;
+  logic [1279:0] row_write_data;
+  logic [127:0]  row_write_mask;
+
+  // above-row sets
+  row_port_t     luma_port;
+  row_port_t     chroma_port;
+  logic [1279:0] luma_rdata;
+  logic [1279:0] chroma_rdata;
+
+  // grants of the shared requesters on each group
+  logic          free_a;
+  logic          free_b;
+  logic          urgent_a;
+  logic          urgent_b;
+  logic          output_a;
+  logic          output_b;
+  logic          input_a;
+  logic          input_b;
+  logic          pack_a;
+  logic          pack_b;
 
   ilf_buf_input staging (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .start       (start_input),
-    .unit        (unit),
-    .busy        (input_busy),
-    .output_walking (output_walking),
-    .output_plane   (output_plane),
-    .output_row     (output_row),
-    .write_free_a   (!sao_port_a.ce),
-    .write_free_b   (!sao_port_b.ce),
-    .rec_valid   (rec_valid),
-    .rec_ready   (rec_ready),
-    .rec_data    (rec_data),
-    .attr_valid  (attr_valid),
-    .attr_ready  (attr_ready),
-    .attr_data   (attr_data),
-    .write_valid (input_write_valid),
-    .write_urgent (input_write_urgent),
-    .write_tile   (input_write_tile),
-    .write_data  (input_write_data)
-  );
-
-  ilf_buf_copy margins (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .start       (start_copy),
-    .outward     (copy_outward),
-    .unit        (unit),
-    .busy        (copy_busy),
-    .read_valid  (copy_read_valid),
-    .read_tile    (copy_read_tile),
-    .read_data_a (read_data_a),
-    .read_data_b (read_data_b),
-    .write_valid (copy_write_valid),
-    .write_tile   (copy_write_tile),
-    .write_data  (copy_write_data)
-  );
-
-  ilf_buf_above rows (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .start        (start_above),
-    .store        (above_store),
-    .unit         (unit),
-    .busy         (above_busy),
-    .read_valid   (above_read_valid),
-    .read_tile     (above_read_tile),
-    .read_data_a  (read_data_a),
-    .read_data_b  (read_data_b),
-    .write_valid  (above_write_valid),
-    .write_tile    (above_write_tile),
-    .write_data   (above_write_data),
-    .luma_ce      (luma_row_ce),
-    .luma_we      (luma_row_we),
-    .chroma_ce    (chroma_row_ce),
-    .chroma_we    (chroma_row_we),
-    .row_addr     (row_addr),
-    .row_wdata    (row_wdata),
-    .luma_rdata   (luma_row_rdata),
-    .chroma_rdata (chroma_row_rdata)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .start          (start_input),
+    .unit           (input_unit),
+    .busy           (input_busy),
+    .rec_valid      (rec_valid),
+    .rec_ready      (rec_ready),
+    .rec_data       (rec_data),
+    .attr_valid     (attr_valid),
+    .attr_ready     (attr_ready),
+    .attr_data      (attr_data),
+    .release_active (release_active),
+    .release_ws     (release_ws),
+    .release_plane  (release_plane),
+    .release_rows   (release_rows),
+    .write_valid    (input_write_valid),
+    .write_group    (input_write_group),
+    .write_addr     (input_write_addr),
+    .write_data     (input_write_data),
+    .write_grant    (input_grant),
+    .input_urgent   (input_urgent),
+    .input_waiting  (input_waiting)
   );
 
   ilf_buf_pass #(
     .LUMA_LINES (LUMA_LINES)
   ) passes (
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .start            (start_pass),
+    .unit             (pass_unit),
+    .pass_header      (pass_header),
+    .pass_left_header (pass_left_header),
+    .busy             (pass_busy),
+    .cb_qp_offset     (cb_qp_offset),
+    .cr_qp_offset     (cr_qp_offset),
+    .cb_qp_table      (cb_qp_table),
+    .cr_qp_table      (cr_qp_table),
+    .input_waiting    (input_waiting),
+    .output_starving  (output_starving),
+    .pass_next        (pass_next),
+    .port_a           (pass_port_a),
+    .port_b           (pass_port_b),
+    .read_data_a      (read_data_a),
+    .read_data_b      (read_data_b),
+    .row_read_valid   (row_read_valid),
+    .row_read_addr    (row_read_addr),
+    .row_read_entry   (row_read_entry),
+    .row_write_valid  (row_write_valid),
+    .row_write_set    (row_write_set),
+    .row_write_addr   (row_write_addr),
+    .row_write_entry  (row_write_entry),
+    .row_write_data   (row_write_data),
+    .row_write_mask   (row_write_mask),
+    .la_read_data     (luma_rdata),
+    .ca_read_data     (chroma_rdata),
+    .wb_valid         (wb_valid),
+    .wb_unit          (wb_unit),
+    .wb_tag           (wb_tag),
+    .wb_samples       (wb_samples),
+    .wb_extra         (wb_extra),
+    .wb_attrs         (wb_attrs)
+  );
+
+  ilf_buf_pack packing (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .wb_valid      (wb_valid),
+    .wb_unit       (wb_unit),
+    .wb_tag        (wb_tag),
+    .wb_samples    (wb_samples),
+    .wb_extra      (wb_extra),
+    .wb_attrs      (wb_attrs),
+    .write_valid   (pack_write_valid),
+    .write_group   (pack_write_group),
+    .write_addr    (pack_write_addr),
+    .write_data    (pack_write_data),
+    .write_grant   (pack_grant),
+    .slot_valid    (slot_valid),
+    .slot_index    (slot_index),
+    .slot_position (slot_position),
+    .slot_data     (slot_data),
+    .slot_ready    (slot_ready),
+    .pack_busy     (pack_busy)
+  );
+
+  ilf_buf_above rows (
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .start           (start_pass),
-    .unit            (unit),
-    .busy            (pass_busy),
-    .header          (header0_t'(header[127:0])),
-    .previous_header (header0_t'(previous_header[127:0])),
-    .cb_qp_offset    (cb_qp_offset),
-    .cr_qp_offset    (cr_qp_offset),
-    .cb_qp_table     (cb_qp_table),
-    .cr_qp_table     (cr_qp_table),
-    .port_a          (pass_port_a),
-    .port_b          (pass_port_b),
-    .read_data_a     (read_data_a),
-    .read_data_b     (read_data_b)
+    .row_read_valid  (row_read_valid),
+    .row_read_addr   (row_read_addr),
+    .row_read_entry  (row_read_entry),
+    .row_write_valid (row_write_valid),
+    .row_write_set   (row_write_set),
+    .row_write_addr  (row_write_addr),
+    .row_write_entry (row_write_entry),
+    .row_write_data  (row_write_data),
+    .row_write_mask  (row_write_mask),
+    .pass_next       (pass_next),
+    .sao_read_valid  (sao_read_valid & sao_read_mem[1]),
+    .sao_read_set    (sao_read_mem[0]),
+    .sao_read_addr   (sao_read_addr),
+    .sao_read_grant  (above_grant),
+    .wb_valid        (wb_valid),
+    .wb_unit         (wb_unit),
+    .wb_tag          (wb_tag),
+    .wb_samples      (wb_samples),
+    .slot_valid      (slot_valid),
+    .slot_index      (slot_index),
+    .slot_position   (slot_position),
+    .slot_data       (slot_data),
+    .slot_ready      (slot_ready),
+    .busy            (),
+    .luma_port       (luma_port),
+    .chroma_port     (chroma_port),
+    .luma_rdata      (luma_rdata),
+    .chroma_rdata    (chroma_rdata)
   );
 
   ilf_buf_sao output_stage (
-    .clk               (clk),
-    .rst               (rst),
-    .scan_en           (scan_en),
-    .start             (start_sao),
-    .start_unit        (unit),
-    .start_ctu_end     (sao_ctu_end),
-    .start_picture_end (sao_picture_end),
-    .start_picture_first (sao_picture_first),
-    .hold              (input_write_urgent),
-    .busy              (sao_busy),
-    .walking           (output_walking),
-    .plane             (output_plane),
-    .row               (output_row),
-    .ctu_done          (ctu_done),
-    .picture_done      (picture_done),
-    .first_ctu_done    (first_ctu_done),
-    .start_header      (header),
-    .start_left_header (previous_header),
-    .start_above       (above_params),
-    .start_above_left  (above_left_params),
-    .pic_width   (pic_width),
-    .pic_height  (pic_height),
-    .vb_count_x  (vb_count_x),
-    .vb_count_y  (vb_count_y),
-    .vb_x        (vb_x),
-    .vb_y        (vb_y),
-    .port_a      (sao_port_a),
-    .port_b      (sao_port_b),
-    .read_data_a (read_data_a),
-    .read_data_b (read_data_b),
-    .out_valid   (flt_valid),
-    .out_ready   (flt_ready),
-    .out_data    (flt_data)
+    .clk                   (clk),
+    .rst                   (rst),
+    .scan_en               (scan_en),
+    .start                 (start_sao),
+    .start_unit            (sao_unit),
+    .sao_header            (sao_header),
+    .sao_left_header       (sao_left_header),
+    .sao_above_params      (sao_above_params),
+    .sao_above_left_params (sao_above_left_params),
+    .busy                  (sao_busy),
+    .pic_width             (pic_width),
+    .pic_height            (pic_height),
+    .vb_count_x            (vb_count_x),
+    .vb_count_y            (vb_count_y),
+    .vb_x                  (vb_x),
+    .vb_y                  (vb_y),
+    .read_valid            (sao_read_valid),
+    .read_mem              (sao_read_mem),
+    .read_addr             (sao_read_addr),
+    .read_grant            (sao_grant),
+    .read_data_a           (read_data_a),
+    .read_data_b           (read_data_b),
+    .read_data_la          (luma_rdata),
+    .read_data_ca          (chroma_rdata),
+    .release_active        (release_active),
+    .release_ws            (release_ws),
+    .release_plane         (release_plane),
+    .release_rows          (release_rows),
+    .output_starving       (output_starving),
+    .flt_valid             (flt_valid),
+    .flt_ready             (flt_ready),
+    .flt_data              (flt_data),
+    .ctu_done              (ctu_done),
+    .picture_done          (picture_done),
+    .first_ctu_done        (first_ctu_done)
   );
 
-  // Merge the requests; only the input and the output share a cycle, on different groups
-  assign port_a = single_access(input_write_valid, 1'b1, input_write_tile, input_write_data, 1'b0)
-                | single_access(copy_read_valid, 1'b0, copy_read_tile, '0, 1'b0)
-                | single_access(copy_write_valid, 1'b1, copy_write_tile, copy_write_data, 1'b0)
-                | single_access(above_read_valid, 1'b0, above_read_tile, '0, 1'b0)
-                | single_access(above_write_valid, 1'b1, above_write_tile, above_write_data, 1'b0)
-                | pass_port_a
-                | sao_port_a;
-  assign port_b = single_access(input_write_valid, 1'b1, input_write_tile, input_write_data, 1'b1)
-                | single_access(copy_read_valid, 1'b0, copy_read_tile, '0, 1'b1)
-                | single_access(copy_write_valid, 1'b1, copy_write_tile, copy_write_data, 1'b1)
-                | single_access(above_read_valid, 1'b0, above_read_tile, '0, 1'b1)
-                | single_access(above_write_valid, 1'b1, above_write_tile, above_write_data, 1'b1)
-                | pass_port_b
-                | sao_port_b;
+  // Grant each group to the pass, the packing stage, the urgent input, the output stage and the input
+  assign free_a = !pass_port_a.ce;
+  assign free_b = !pass_port_b.ce;
+  assign pack_a = free_a & pack_write_valid & !pack_write_group;
+  assign pack_b = free_b & pack_write_valid & pack_write_group;
+  assign urgent_a = free_a & !pack_a & input_write_valid & input_urgent & !input_write_group;
+  assign urgent_b = free_b & !pack_b & input_write_valid & input_urgent & input_write_group;
+  assign output_a = free_a & !pack_a & !urgent_a & sao_read_valid & (sao_read_mem == 2'(MEM_A));
+  assign output_b = free_b & !pack_b & !urgent_b & sao_read_valid & (sao_read_mem == 2'(MEM_B));
+  assign input_a = free_a & !pack_a & !output_a & input_write_valid & !input_write_group;
+  assign input_b = free_b & !pack_b & !output_b & input_write_valid & input_write_group;
+
+  assign input_grant = input_a | input_b;
+  assign pack_grant = pack_a | pack_b;
+  assign sao_grant = sao_read_mem[1] ? above_grant : (output_a | output_b);
+
+  // Merge the granted requests on each group's port; the pass's own fields pass through when it
+  // holds the group, and the others' data needs no select of its own since the output stage only reads
+  assign port_a.ce = pass_port_a.ce | input_a | output_a | pack_a;
+  assign port_a.we = free_a ? (input_a | pack_a) : pass_port_a.we;
+  assign port_a.addr = !free_a ? pass_port_a.addr : (output_a ? sao_read_addr : (input_a ? input_write_addr : pack_write_addr));
+  assign port_a.wdata = !free_a ? pass_port_a.wdata : (input_a ? input_write_data : pack_write_data);
+  assign port_b.ce = pass_port_b.ce | input_b | output_b | pack_b;
+  assign port_b.we = free_b ? (input_b | pack_b) : pass_port_b.we;
+  assign port_b.addr = !free_b ? pass_port_b.addr : (output_b ? sao_read_addr : (input_b ? input_write_addr : pack_write_addr));
+  assign port_b.wdata = !free_b ? pass_port_b.wdata : (input_b ? input_write_data : pack_write_data);
 
   // Working buffer: group A and group B, a tile word across three macros
   ilf_sram_256x128 work_a_0 (
@@ -296,95 +383,95 @@ module ilf_ctu_buffer
     .rdata (read_data_b[383:256])
   );
 
-  // Row memories of the CTU row above, a word across five macros
+  // Above-row sets, a word across five macros
   ilf_sram_256x256 luma_above_0 (
     .clk   (clk),
-    .ce    (luma_row_ce),
-    .we    (luma_row_we),
-    .addr  (row_addr),
-    .wdata (row_wdata[255:0]),
-    .rdata (luma_row_rdata[255:0])
+    .ce    (luma_port.ce),
+    .we    (luma_port.we),
+    .addr  (luma_port.addr),
+    .wdata (luma_port.wdata[255:0]),
+    .rdata (luma_rdata[255:0])
   );
 
   ilf_sram_256x256 luma_above_1 (
     .clk   (clk),
-    .ce    (luma_row_ce),
-    .we    (luma_row_we),
-    .addr  (row_addr),
-    .wdata (row_wdata[511:256]),
-    .rdata (luma_row_rdata[511:256])
+    .ce    (luma_port.ce),
+    .we    (luma_port.we),
+    .addr  (luma_port.addr),
+    .wdata (luma_port.wdata[511:256]),
+    .rdata (luma_rdata[511:256])
   );
 
   ilf_sram_256x256 luma_above_2 (
     .clk   (clk),
-    .ce    (luma_row_ce),
-    .we    (luma_row_we),
-    .addr  (row_addr),
-    .wdata (row_wdata[767:512]),
-    .rdata (luma_row_rdata[767:512])
+    .ce    (luma_port.ce),
+    .we    (luma_port.we),
+    .addr  (luma_port.addr),
+    .wdata (luma_port.wdata[767:512]),
+    .rdata (luma_rdata[767:512])
   );
 
   ilf_sram_256x256 luma_above_3 (
     .clk   (clk),
-    .ce    (luma_row_ce),
-    .we    (luma_row_we),
-    .addr  (row_addr),
-    .wdata (row_wdata[1023:768]),
-    .rdata (luma_row_rdata[1023:768])
+    .ce    (luma_port.ce),
+    .we    (luma_port.we),
+    .addr  (luma_port.addr),
+    .wdata (luma_port.wdata[1023:768]),
+    .rdata (luma_rdata[1023:768])
   );
 
   ilf_sram_256x256 luma_above_4 (
     .clk   (clk),
-    .ce    (luma_row_ce),
-    .we    (luma_row_we),
-    .addr  (row_addr),
-    .wdata (row_wdata[1279:1024]),
-    .rdata (luma_row_rdata[1279:1024])
+    .ce    (luma_port.ce),
+    .we    (luma_port.we),
+    .addr  (luma_port.addr),
+    .wdata (luma_port.wdata[1279:1024]),
+    .rdata (luma_rdata[1279:1024])
   );
 
   ilf_sram_256x256 chroma_above_0 (
     .clk   (clk),
-    .ce    (chroma_row_ce),
-    .we    (chroma_row_we),
-    .addr  (row_addr),
-    .wdata (row_wdata[255:0]),
-    .rdata (chroma_row_rdata[255:0])
+    .ce    (chroma_port.ce),
+    .we    (chroma_port.we),
+    .addr  (chroma_port.addr),
+    .wdata (chroma_port.wdata[255:0]),
+    .rdata (chroma_rdata[255:0])
   );
 
   ilf_sram_256x256 chroma_above_1 (
     .clk   (clk),
-    .ce    (chroma_row_ce),
-    .we    (chroma_row_we),
-    .addr  (row_addr),
-    .wdata (row_wdata[511:256]),
-    .rdata (chroma_row_rdata[511:256])
+    .ce    (chroma_port.ce),
+    .we    (chroma_port.we),
+    .addr  (chroma_port.addr),
+    .wdata (chroma_port.wdata[511:256]),
+    .rdata (chroma_rdata[511:256])
   );
 
   ilf_sram_256x256 chroma_above_2 (
     .clk   (clk),
-    .ce    (chroma_row_ce),
-    .we    (chroma_row_we),
-    .addr  (row_addr),
-    .wdata (row_wdata[767:512]),
-    .rdata (chroma_row_rdata[767:512])
+    .ce    (chroma_port.ce),
+    .we    (chroma_port.we),
+    .addr  (chroma_port.addr),
+    .wdata (chroma_port.wdata[767:512]),
+    .rdata (chroma_rdata[767:512])
   );
 
   ilf_sram_256x256 chroma_above_3 (
     .clk   (clk),
-    .ce    (chroma_row_ce),
-    .we    (chroma_row_we),
-    .addr  (row_addr),
-    .wdata (row_wdata[1023:768]),
-    .rdata (chroma_row_rdata[1023:768])
+    .ce    (chroma_port.ce),
+    .we    (chroma_port.we),
+    .addr  (chroma_port.addr),
+    .wdata (chroma_port.wdata[1023:768]),
+    .rdata (chroma_rdata[1023:768])
   );
 
   ilf_sram_256x256 chroma_above_4 (
     .clk   (clk),
-    .ce    (chroma_row_ce),
-    .we    (chroma_row_we),
-    .addr  (row_addr),
-    .wdata (row_wdata[1279:1024]),
-    .rdata (chroma_row_rdata[1279:1024])
+    .ce    (chroma_port.ce),
+    .we    (chroma_port.we),
+    .addr  (chroma_port.addr),
+    .wdata (chroma_port.wdata[1279:1024]),
+    .rdata (chroma_rdata[1279:1024])
   );
 
   ilf_sram_64x256 sao_above (
@@ -396,33 +483,29 @@ module ilf_ctu_buffer
     .rdata (sao_above_rdata)
   );
 
-  // At most one engine drives each group's port in a cycle
-  logic [4:0] users_a;
-  logic [4:0] users_b;
+  // At most one engine drives each port in a cycle
+  logic [3:0] users_a;
+  logic [3:0] users_b;
+  logic [1:0] users_luma;
+  logic [1:0] users_chroma;
 
-  assign users_a = {single_access(input_write_valid, 1'b1, input_write_tile, '0, 1'b0).ce,
-                    single_access(copy_read_valid, 1'b0, copy_read_tile, '0, 1'b0).ce
-                    | single_access(copy_write_valid, 1'b1, copy_write_tile, '0, 1'b0).ce,
-                    single_access(above_read_valid, 1'b0, above_read_tile, '0, 1'b0).ce
-                    | single_access(above_write_valid, 1'b1, above_write_tile, '0, 1'b0).ce,
-                    pass_port_a.ce,
-                    sao_port_a.ce};
-  assign users_b = {single_access(input_write_valid, 1'b1, input_write_tile, '0, 1'b1).ce,
-                    single_access(copy_read_valid, 1'b0, copy_read_tile, '0, 1'b1).ce
-                    | single_access(copy_write_valid, 1'b1, copy_write_tile, '0, 1'b1).ce,
-                    single_access(above_read_valid, 1'b0, above_read_tile, '0, 1'b1).ce
-                    | single_access(above_write_valid, 1'b1, above_write_tile, '0, 1'b1).ce,
-                    pass_port_b.ce,
-                    sao_port_b.ce};
+  assign users_a = {pass_port_a.ce, input_a, output_a, pack_a};
+  assign users_b = {pass_port_b.ce, input_b, output_b, pack_b};
+  assign users_luma = {row_read_valid[0] | (row_write_valid & !row_write_set),
+                       above_grant & !sao_read_mem[0]};
+  assign users_chroma = {row_read_valid[1] | (row_write_valid & row_write_set),
+                         above_grant & sao_read_mem[0]};
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert ($onehot0(users_a))
-        else $error("engines meet on working-buffer port A: %b", users_a);
-      assert ($onehot0(users_b))
-        else $error("engines meet on working-buffer port B: %b", users_b);
-      assert (!(copy_read_valid && copy_write_valid && copy_read_tile.group == copy_write_tile.group))
-        else $error("margin move reads and writes one group in a cycle");
+      assert ((users_a & (users_a - 1'b1)) == '0)
+        else $error("engines meet on working-buffer group A: pass, input, output, packing %b", users_a);
+      assert ((users_b & (users_b - 1'b1)) == '0)
+        else $error("engines meet on working-buffer group B: pass, input, output, packing %b", users_b);
+      assert ((users_luma & (users_luma - 1'b1)) == '0)
+        else $error("pass and output stage meet on luma_above");
+      assert ((users_chroma & (users_chroma - 1'b1)) == '0)
+        else $error("pass and output stage meet on chroma_above");
     end
   end
 

@@ -1,6 +1,6 @@
 // Keelson-ILF deblocking and SAO pipeline
 module keelson_ilf #(
-  parameter int LUMA_LINES = 4
+  parameter int LUMA_LINES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -80,26 +80,22 @@ module keelson_ilf #(
   logic [63:0]  attr_data;
 
   // scheduler to buffer
-  ilf_buf_pkg::unit_t unit;
   logic         start_input;
-  logic         start_copy;
-  logic         copy_outward;
-  logic         start_above;
-  logic         above_store;
-  logic         start_pass;
-  logic         start_sao;
-  logic         sao_ctu_end;
-  logic         sao_picture_end;
-  logic         sao_picture_first;
+  ilf_buf_pkg::unit_t input_unit;
   logic         input_busy;
-  logic         copy_busy;
-  logic         above_busy;
+  logic         start_pass;
+  ilf_buf_pkg::unit_t pass_unit;
+  ilf_pkg::header0_t pass_header;
+  ilf_pkg::header0_t pass_left_header;
   logic         pass_busy;
+  logic         pack_busy;
+  logic         start_sao;
+  ilf_buf_pkg::unit_t sao_unit;
+  logic [255:0] sao_header;
+  logic [255:0] sao_left_header;
+  logic [96:0]  sao_above_params;
+  logic [96:0]  sao_above_left_params;
   logic         sao_busy;
-  logic [255:0] header;
-  logic [255:0] previous_header;
-  logic [96:0]  above_params;
-  logic [96:0]  above_left_params;
   logic         sao_above_ce;
   logic         sao_above_we;
   logic [5:0]   sao_above_addr;
@@ -201,97 +197,89 @@ module keelson_ilf #(
   );
 
   ilf_edge_scheduler scheduler (
-    .clk               (clk),
-    .rst               (rst),
-    .scan_en           (scan_en),
-    .pic_width         (pic_width),
-    .pic_height        (pic_height),
-    .hdr_valid         (hdr_valid),
-    .hdr_ready         (hdr_ready),
-    .hdr_data          (hdr_data),
-    .unit              (unit),
-    .start_input       (start_input),
-    .start_copy        (start_copy),
-    .copy_outward      (copy_outward),
-    .start_above       (start_above),
-    .above_store       (above_store),
-    .start_pass        (start_pass),
-    .start_sao         (start_sao),
-    .sao_ctu_end       (sao_ctu_end),
-    .sao_picture_end   (sao_picture_end),
-    .sao_picture_first (sao_picture_first),
-    .input_busy        (input_busy),
-    .copy_busy         (copy_busy),
-    .above_busy        (above_busy),
-    .pass_busy         (pass_busy),
-    .sao_busy          (sao_busy),
-    .header            (header),
-    .previous_header   (previous_header),
-    .above_params      (above_params),
-    .above_left_params (above_left_params),
-    .sao_above_ce      (sao_above_ce),
-    .sao_above_we      (sao_above_we),
-    .sao_above_addr    (sao_above_addr),
-    .sao_above_wdata   (sao_above_wdata),
-    .sao_above_rdata   (sao_above_rdata),
-    .picture_start     (picture_start),
-    .picture_done      (picture_done),
-    .busy              (busy)
+    .clk                   (clk),
+    .rst                   (rst),
+    .scan_en               (scan_en),
+    .pic_width             (pic_width),
+    .pic_height            (pic_height),
+    .hdr_valid             (hdr_valid),
+    .hdr_ready             (hdr_ready),
+    .hdr_data              (hdr_data),
+    .start_input           (start_input),
+    .input_unit            (input_unit),
+    .input_busy            (input_busy),
+    .start_pass            (start_pass),
+    .pass_unit             (pass_unit),
+    .pass_header           (pass_header),
+    .pass_left_header      (pass_left_header),
+    .pass_busy             (pass_busy),
+    .pack_busy             (pack_busy),
+    .start_sao             (start_sao),
+    .sao_unit              (sao_unit),
+    .sao_header            (sao_header),
+    .sao_left_header       (sao_left_header),
+    .sao_above_params      (sao_above_params),
+    .sao_above_left_params (sao_above_left_params),
+    .sao_busy              (sao_busy),
+    .sao_above_ce          (sao_above_ce),
+    .sao_above_we          (sao_above_we),
+    .sao_above_addr        (sao_above_addr),
+    .sao_above_wdata       (sao_above_wdata),
+    .sao_above_rdata       (sao_above_rdata),
+    .picture_start         (picture_start),
+    .picture_done          (picture_done),
+    .busy                  (busy)
   );
 
   ilf_ctu_buffer #(
     .LUMA_LINES (LUMA_LINES)
   ) buffer (
-    .clk               (clk),
-    .rst               (rst),
-    .scan_en           (scan_en),
-    .rec_valid         (rec_valid & rec_open),
-    .rec_ready         (core_rec_ready),
-    .rec_data          (rec_data),
-    .attr_valid        (attr_valid),
-    .attr_ready        (attr_ready),
-    .attr_data         (attr_data),
-    .flt_valid         (core_flt_valid),
-    .flt_ready         (flt_ready),
-    .flt_data          (flt_data),
-    .unit              (unit),
-    .start_input       (start_input),
-    .start_copy        (start_copy),
-    .copy_outward      (copy_outward),
-    .start_above       (start_above),
-    .above_store       (above_store),
-    .start_pass        (start_pass),
-    .start_sao         (start_sao),
-    .sao_ctu_end       (sao_ctu_end),
-    .sao_picture_end   (sao_picture_end),
-    .sao_picture_first (sao_picture_first),
-    .input_busy        (input_busy),
-    .copy_busy         (copy_busy),
-    .above_busy        (above_busy),
-    .pass_busy         (pass_busy),
-    .sao_busy          (sao_busy),
-    .ctu_done          (ctu_done),
-    .picture_done      (picture_done),
-    .first_ctu_done    (first_ctu_done),
-    .header            (header),
-    .previous_header   (previous_header),
-    .above_params      (above_params),
-    .above_left_params (above_left_params),
-    .sao_above_ce      (sao_above_ce),
-    .sao_above_we      (sao_above_we),
-    .sao_above_addr    (sao_above_addr),
-    .sao_above_wdata   (sao_above_wdata),
-    .sao_above_rdata   (sao_above_rdata),
-    .pic_width         (pic_width),
-    .pic_height        (pic_height),
-    .cb_qp_offset      (cb_qp_offset),
-    .cr_qp_offset      (cr_qp_offset),
-    .cb_qp_table       (cb_qp_table),
-    .cr_qp_table       (cr_qp_table),
-    .vb_count_x        (vb_count_x),
-    .vb_count_y        (vb_count_y),
-    .vb_x              (vb_x),
-    .vb_y              (vb_y)
+    .clk                   (clk),
+    .rst                   (rst),
+    .scan_en               (scan_en),
+    .rec_valid             (rec_valid & rec_open),
+    .rec_ready             (core_rec_ready),
+    .rec_data              (rec_data),
+    .attr_valid            (attr_valid),
+    .attr_ready            (attr_ready),
+    .attr_data             (attr_data),
+    .flt_valid             (core_flt_valid),
+    .flt_ready             (flt_ready),
+    .flt_data              (flt_data),
+    .start_input           (start_input),
+    .input_unit            (input_unit),
+    .input_busy            (input_busy),
+    .start_pass            (start_pass),
+    .pass_unit             (pass_unit),
+    .pass_header           (pass_header),
+    .pass_left_header      (pass_left_header),
+    .pass_busy             (pass_busy),
+    .pack_busy             (pack_busy),
+    .start_sao             (start_sao),
+    .sao_unit              (sao_unit),
+    .sao_header            (sao_header),
+    .sao_left_header       (sao_left_header),
+    .sao_above_params      (sao_above_params),
+    .sao_above_left_params (sao_above_left_params),
+    .sao_busy              (sao_busy),
+    .ctu_done              (ctu_done),
+    .picture_done          (picture_done),
+    .first_ctu_done        (first_ctu_done),
+    .sao_above_ce          (sao_above_ce),
+    .sao_above_we          (sao_above_we),
+    .sao_above_addr        (sao_above_addr),
+    .sao_above_wdata       (sao_above_wdata),
+    .sao_above_rdata       (sao_above_rdata),
+    .pic_width             (pic_width),
+    .pic_height            (pic_height),
+    .cb_qp_offset          (cb_qp_offset),
+    .cr_qp_offset          (cr_qp_offset),
+    .cb_qp_table           (cb_qp_table),
+    .cr_qp_table           (cr_qp_table),
+    .vb_count_x            (vb_count_x),
+    .vb_count_y            (vb_count_y),
+    .vb_x                  (vb_x),
+    .vb_y                  (vb_y)
   );
 
   // Scan chains are joined during layout
