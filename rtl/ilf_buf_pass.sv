@@ -1214,6 +1214,14 @@ module ilf_buf_pass
         for (int k = 1; k < 9; k++) begin
           expect_line[m][k] <= expect_line[m][k - 1];
         end
+      end
+    end
+  end
+
+  // Check only out of reset; an unknown reset before the synchronizer settles skips the checks too
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int m = 0; m < 4; m++) begin
         if (expect_line[m][6].valid && !expect_line[m][6].eight) begin
           assert (write_now[m] && (write_addr_now[m] == expect_line[m][6].addr || expect_line[m][6].moved))
             else $error("pass: memory %0d word %0d not written back seven cycles after its read", m, expect_line[m][6].addr);

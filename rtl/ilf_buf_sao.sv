@@ -196,6 +196,8 @@ module ilf_buf_sao
   logic [15:0]       spread_valid;
   logic              place_luma;
   logic              place_end;
+  logic signed [8:0] place_reach;
+  logic signed [8:0] next_reach;
 
   // lines
   logic [1:0]        next_state;
@@ -831,6 +833,7 @@ module ilf_buf_sao
     place_position = 9'(place_item.column) + 9'({place_piece, 3'b000}) + origin;
     place_shift = place_position[2:0];
     place_slot = 6'(place_position >>> 3);
+    place_reach = place_position + (column_mask[7] ? 9'sd8 : 9'sd4);
   end
 
   always_comb begin
@@ -864,6 +867,15 @@ module ilf_buf_sao
           end
         end
       end
+    end
+  end
+
+  // Track how far the next tile row is placed; its blocks come in column order
+  always_ff @(posedge stage_clk) begin
+    if (next_state == NEXT_FREE) begin
+      next_reach <= -9'sd16;
+    end else if (place_valid && line_mask != 4'b0000 && place_reach > next_reach) begin
+      next_reach <= place_reach;
     end
   end
 
@@ -902,13 +914,18 @@ module ilf_buf_sao
     end
   end
 
-  assign busy = walking | pending_valid | (next_state != NEXT_FREE);
+  // Report the unit's reads done once its last word is captured and placed, so that the next unit's walk
+  // starts while the last tile row is still sent; a region of one tile row still needs the unit
+  assign busy = walking | pending_valid | capture_valid | place_valid | ((next_state != NEXT_FREE) & next_first);
 
   // Take a tile row and move it up a line at a time
   assign next_region = region_of(unit, next_plane, pic_width);
   assign out_last_row = out_row + 8'sd1 >= out_region.y1;
   assign out_room = int'(count) + int'(in_flight) < DEPTH;
-  assign out_below_ready = (out_lines >= 3'd2) || (out_last_row && !out_region.below) || (next_state == NEXT_COMPLETE);
+
+  // Let a beat of the last line go once the next tile row is placed past its right neighbour
+  assign out_below_ready = (out_lines >= 3'd2) || (out_last_row && !out_region.below) || (next_state == NEXT_COMPLETE)
+                         || (next_reach >= $signed({2'b00, out_beat, 3'b000}) + 9'sd10);
   assign out_issue = out_valid && out_row >= out_region.y0 && out_row < out_region.y1 && out_below_ready && out_room;
   assign out_advance = out_valid && (out_row < out_region.y0 || (out_issue && out_beat == out_region.beats - 4'd1));
 

@@ -96,6 +96,7 @@ module ilf_edge_scheduler
   logic          input_go;
   logic          pass_go;
   logic          sao_go;
+  logic          input_end;
   logic          pass_end;
   logic          sao_end;
 
@@ -227,12 +228,15 @@ module ilf_edge_scheduler
                       && (!needs_slot || (slot_open != 4'd0))
                       && (!needs_row || (row_open != 2'd0));
 
-  assign input_go = place_valid && !input_running && ({1'b0, waiting_pass} + {1'b0, waiting_sao} <= 3'd1);
-  assign pass_go = (waiting_pass != 2'd0) && ((waiting_pass == 2'd2) || !input_running)
-                   && !pass_running && stores_ready;
-  assign sao_go = (waiting_sao != 2'd0) && ((waiting_sao == 2'd2) || !pass_running) && !sao_running;
+  // Start a stage in the cycle that its previous unit ends
+  assign input_go = place_valid && (!input_running || input_end) && ({1'b0, waiting_pass} + {1'b0, waiting_sao} <= 3'd1);
+  assign pass_go = (waiting_pass != 2'd0) && ((waiting_pass == 2'd2) || !input_running || input_end)
+                   && (!pass_running || pass_end) && stores_ready;
+  assign sao_go = (waiting_sao != 2'd0) && ((waiting_sao == 2'd2) || !pass_running || pass_end)
+                  && (!sao_running || sao_end);
 
   // An engine raises busy in the cycle after its start pulse; passes end with the packed words written
+  assign input_end = input_running && !start_input && !input_busy;
   assign pass_end = pass_running && !start_pass && !pass_busy && !pack_busy;
   assign sao_end = sao_running && !start_sao && !sao_busy;
 
