@@ -304,8 +304,28 @@ the records.
 Access rules
 ------------
 
-An access takes three or more ``pclk`` cycles in its access phase, because
-each request crosses into the ``clk`` domain and back.
+Each access crosses into the ``clk`` domain and back, and its request and
+its acknowledge each pass a two-stage synchronizer. With ``Tclk`` and
+``Tpclk`` the two clock periods, an access that meets no reset behaves as
+follows:
+
+=====================================  =========================================
+Figure                                 ``pclk`` cycles
+=====================================  =========================================
+Access phase, at least                 ``4 + floor(2 * Tclk / Tpclk)``, four at
+                                       the nominal clocks
+Request taken, at the latest           ``3 + floor(4 * Tclk / Tpclk)`` after the
+                                       previous access completed, or at the end
+                                       of the setup phase if that is later
+Access complete, at the latest         ``5 + floor(4 * Tclk / Tpclk)`` after its
+                                       request is taken
+=====================================  =========================================
+
+A write changes a register no earlier than two ``clk`` cycles after the end
+of its setup phase. ``irq`` changes on a rising edge of ``pclk``, no earlier
+than the second one after the ``clk`` edge at which ``IRQ_STATUS`` or
+``IRQ_ENABLE`` changes. ``PICTURE_DONE`` is set no earlier than the ``clk``
+edge at which the last output beat transfers.
 
 ================================================  =================================================
 Case                                              Outcome

@@ -15,7 +15,8 @@ package ilf_tb_pkg;
     STYLE_RANDOM,
     STYLE_SMALL,
     STYLE_LARGE,
-    STYLE_LARGE_TOP
+    STYLE_LARGE_TOP,
+    STYLE_GRID
   } style_t;
 
   // partition splits
@@ -72,6 +73,7 @@ package ilf_tb_pkg;
     int samples;
     int ctu;
     bit ctu_last;
+    bit picture_last;
   } output_beat_t;
 
   function automatic string plane_name(int plane);
@@ -246,6 +248,7 @@ package ilf_tb_pkg;
     int slice_cut_percent;
     bit random_sao_across;
     int sao_style;
+    bit threshold_rows;
     bit sao_always_on;
 
     // partition
@@ -320,6 +323,7 @@ package ilf_tb_pkg;
       slice_cut_percent = 50;
       random_sao_across = 0;
       sao_style = 0;
+      threshold_rows = 0;
       sao_always_on = 0;
       previous_qp = 32;
       foreach (picture_level[c])
@@ -394,6 +398,8 @@ package ilf_tb_pkg;
     function bit build();
       $display("[%s] building %0dx%0d, %0d CTUs", name, width, height, ctu_count);
       make_slices();
+      if (threshold_rows)
+        threshold_offsets();
       block_cu = new[blocks_wide * blocks_high];
       block_transform = new[blocks_wide * blocks_high];
       block_chroma = new[blocks_wide * blocks_high];
@@ -418,6 +424,8 @@ package ilf_tb_pkg;
       end
       make_records();
       make_samples();
+      if (threshold_rows && !threshold_samples())
+        return 0;
       make_headers();
       model.run();
       if (model.overlap_count != 0) begin
@@ -437,6 +445,88 @@ package ilf_tb_pkg;
       $display("[%s] %0d slices, %0d of them not filtered across their edges, %0d with deblocking disabled; %0d dual-tree CTUs",
                name, slice_cut.size(), count_set(slice_cut), count_set(slice_disable), count_set(ctu_dual_tree));
       return 1;
+    endfunction
+
+    // Give each coding-unit row of a threshold picture its own QP, 0 to 63 from the top
+    function int threshold_qp(int y);
+      return (y / 8) % 64;
+    endfunction
+
+    // Raise tc in the CTU row of QP 0 to 15, so that a wrong zero entry of the beta table would filter there
+    function void threshold_offsets();
+      for (int ctu = 0; ctu < ctu_count; ctu++)
+        slice_tc[3 * ctu_slice[ctu]] = ctu < ctu_columns ? 8 : 0;
+    endfunction
+
+    // Write the eight samples of one line across a vertical edge
+    function void edge_line(int x, int y, int p_level, int p_bend, int q_level, int q_bend);
+      for (int i = 1; i <= 4; i++) begin
+        model.y_in[y * width + x - i] = clip_sample(i == 1 ? p_level + p_bend : p_level);
+        model.y_in[y * width + x + i - 1] = clip_sample(i == 1 ? q_level + q_bend : q_level);
+      end
+    endfunction
+
+    // Shape every vertical edge segment of a threshold picture around its beta and tc
+    // Lines 1 and 2 step by 10 between flat sides, which any filter changes, and lines 0 and 3 bend p0 and q0 so that
+    // the decision sum d takes an exact value. The first segment of each row sits at d = beta - 1 and is filtered, and
+    // the second at d = beta and is not, so a beta off by any amount changes the output. The third is flat with a step
+    // that the weak filter clips to exactly tc, and the others draw d near beta.
+    function bit threshold_samples();
+      int exact_segments = 0;
+      for (int y0 = 0; y0 < height; y0 += 4) begin
+        int qp = threshold_qp(y0);
+        int tc_offset = y0 < CTU_SPAN ? 8 : 0;
+        int beta = BETA_TABLE[qp] * 4;
+        int tc = TC_TABLE[qp + 2 + 2 * tc_offset > 65 ? 65 : qp + 2 + 2 * tc_offset];
+        for (int x = 8; x < width; x += 8) begin
+          int segment = 2 * (x / 8 - 1) + (y0 / 4) % 2;
+          int sum = segment == 0 ? beta - 1 : segment == 1 ? beta : segment == 2 ? 0 : beta + rng.range(-6, 6);
+          int level = rng.range(120, 600);
+          int step = 10;
+          int bend[4];
+          if (sum < 0)
+            sum = 0;
+          if (segment == 2) begin
+            level = 40;
+            step = 3 * tc + 2 > 900 ? 900 : 3 * tc + 2;
+          end
+          for (int k = 0; k < 4; k++)
+            bend[k] = sum / 4 + (k < sum % 4 ? 1 : 0);
+          edge_line(x, y0 + 0, level, bend[0], level + step, bend[1]);
+          edge_line(x, y0 + 1, level, 0, level + step, 0);
+          edge_line(x, y0 + 2, level, 0, level + step, 0);
+          edge_line(x, y0 + 3, level, bend[2], level + step, bend[3]);
+          if (segment < 2 && beta > 0 && segment_filtered(x, y0, qp, tc_offset) != (segment == 0)) begin
+            $display("[%s] segment at (%0d, %0d) with d = %0d and beta = %0d is %0sfiltered", name, x, y0, sum, beta,
+                     segment == 0 ? "not " : "");
+            return 0;
+          end
+          if (segment < 2 && beta > 0)
+            exact_segments++;
+        end
+      end
+      $display("[%s] %0d segments sit at d = beta - 1 or d = beta, and filter exactly as expected", name, exact_segments);
+      return 1;
+    endfunction
+
+    // Tell whether the reference filter changes a vertical segment of the input, with the lengths of 8x8 blocks
+    function bit segment_filtered(int x, int y0, int qp, int tc_offset);
+      int p[4][8];
+      int q[4][8];
+      int po[4][8];
+      int qo[4][8];
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < 8; i++) begin
+          p[k][i] = model.y_in[(y0 + k) * width + x - 1 - i];
+          q[k][i] = model.y_in[(y0 + k) * width + x + i];
+        end
+      end
+      luma_segment(p, q, 2, 3, 3, qp, 0, tc_offset, po, qo);
+      for (int k = 0; k < 4; k++)
+        for (int i = 0; i < 8; i++)
+          if (po[k][i] != p[k][i] || qo[k][i] != q[k][i])
+            return 1;
+      return 0;
     endfunction
 
     // Place slices, their deblocking offsets and whether filtering crosses into them
@@ -599,7 +689,10 @@ package ilf_tb_pkg;
         unit = unit_of.pop_back();
         if (node.x >= width || node.y >= height)
           continue;
-        split = choose_split(node, width, height, 4, luma_split_percent(style, node, unit));
+        if (style == STYLE_GRID)
+          split = node.w > 8 ? SPLIT_QUAD : SPLIT_NONE;
+        else
+          split = choose_split(node, width, height, 4, luma_split_percent(style, node, unit));
         if (split == SPLIT_NONE) begin
           make_coding_unit(node, style, dual, unit);
           continue;
@@ -702,7 +795,7 @@ package ilf_tb_pkg;
       int draw;
       int cu_index = coding_units.size();
       bit small_style = style == STYLE_SMALL;
-      bit large_style = style == STYLE_LARGE || (style == STYLE_LARGE_TOP && unit < 2);
+      bit large_style = style == STYLE_LARGE || style == STYLE_GRID || (style == STYLE_LARGE_TOP && unit < 2);
 
       cu = '{default: 0};
       cu.area = area;
@@ -729,7 +822,7 @@ package ilf_tb_pkg;
         previous_qp = qp_low;
       if (previous_qp > qp_high)
         previous_qp = qp_high;
-      cu.qp = previous_qp;
+      cu.qp = style == STYLE_GRID ? threshold_qp(area.y) : previous_qp;
       coding_units.push_back(cu);
       cu_modes[cu.mode] = cu_modes[cu.mode] + 1;
       cu_ciip = cu_ciip + cu.ciip;
@@ -1018,6 +1111,8 @@ package ilf_tb_pkg;
       int draw = rng.range(0, 99);
       if (sao_style == 1)
         kind = (ctu + 2 * plane) % 6;
+      else if (sao_style == 2)
+        kind = 6;
       else if (sao_always_on)
         kind = draw < 65 ? rng.range(0, 3) : 4;
       else if (draw < 45)
@@ -1241,6 +1336,7 @@ package ilf_tb_pkg;
                 beat.samples = bounds.x + bounds.w - column < 8 ? bounds.x + bounds.w - column : 8;
                 beat.ctu = ctu;
                 beat.ctu_last = 0;
+                beat.picture_last = 0;
                 for (int i = 0; i < beat.samples; i++) begin
                   beat.data[10 * i +: 10] = 10'(output_sample(plane, column + i, row));
                   if (plane == PLANE_LUMA)
@@ -1255,6 +1351,7 @@ package ilf_tb_pkg;
         end
         output_beats[output_beats.size() - 1].ctu_last = 1;
       end
+      output_beats[output_beats.size() - 1].picture_last = 1;
       foreach (covered_luma[i]) begin
         if (covered_luma[i] != 1 && good) begin
           $display("[%s] output regions cover luma (%0d, %0d) %0d times", name, i % width, i / width, covered_luma[i]);
@@ -1322,9 +1419,19 @@ package ilf_tb_pkg;
           picture = new("edges_0", 200, 224, picture_seed);
           picture.random_deblock_offsets = 1;
         end
-        else begin
+        else if (index == 1) begin
           picture = new("edges_1", 136, 72, picture_seed);
           picture.random_chroma_mapping();
+        end
+        else begin
+          // One unit wide, with a CTU row for every sixteen QP values and no SAO, for the beta and tc tables
+          picture = new("edges_2", 64, 512, picture_seed);
+          foreach (picture.ctu_style[i])
+            picture.ctu_style[i] = STYLE_GRID;
+          picture.threshold_rows = 1;
+          picture.new_slice_percent = 100;
+          picture.slice_cut_percent = 0;
+          picture.sao_style = 2;
         end
       end
       "slices": begin
@@ -1337,12 +1444,17 @@ package ilf_tb_pkg;
         picture.random_chroma_mapping();
       end
       "sao": begin
-        picture = new("sao", 320, 256, picture_seed);
+        // Over the two pictures, each of the three boundaries of a direction meets every distance from a beat's first
+        // sample that a legal position gives (luma 0, 1 and 8, chroma 0, 1, 4, 5 and 8)
+        picture = new($sformatf("sao_%0d", index), 320, index == 0 ? 256 : 128, picture_seed);
         picture.sao_style = 1;
         picture.random_sao_across = 1;
         picture.texture_percent = 40;
         picture.clip_percent = 8;
-        picture.set_virtual_boundaries(1, 104, 0, 0, 1, 184, 0, 0);
+        if (index == 0)
+          picture.set_virtual_boundaries(3, 24, 96, 40, 3, 56, 136, 200);
+        else
+          picture.set_virtual_boundaries(3, 288, 8, 64, 3, 24, 104, 64);
       end
       "wide": begin
         picture = new("wide", 2368, 192, picture_seed);

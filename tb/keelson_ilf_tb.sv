@@ -31,6 +31,10 @@ module keelson_ilf_tb;
   localparam int SWEEP_LAST_DELAY = 30;
   localparam int ANSWERED_PCLK_CYCLES = 4;
 
+  // core resets in flight: count and spacing of their points, in clk cycles from the start of a picture
+  localparam int FLIGHT_RESETS = 12;
+  localparam int FLIGHT_SPACING = 700;
+
   // clocks, resets and ports
   real period_ns = 1.0;
   logic clk = 0;
@@ -138,6 +142,24 @@ module keelson_ilf_tb;
   realtime core_release_time = 0;
   realtime last_beat_time = 0;
 
+  // APB and interrupt timing
+  realtime last_reset_edge_time = 0;
+  realtime last_pclk_rise = 0;
+  realtime apb_setup_time = 0;
+  realtime apb_previous_setup_time = -1.0e9;
+  realtime apb_previous_done_time = -1.0e9;
+  int apb_access_cycles = 0;
+  bit apb_in_access = 0;
+  int apb_timed = 0;
+  int apb_fewest_cycles = 0;
+  int apb_most_cycles = 0;
+  realtime irq_change_time = -1.0e9;
+  realtime picture_done_time = -1.0e9;
+  realtime done_irq_earliest = 0;
+  bit done_irq_armed = 0;
+  int done_irq_timed = 0;
+  int write_irq_timed = 0;
+
   // outcomes of an APB access that a core reset meets
   typedef enum int {
     ACCESS_BEFORE_RESET,
@@ -162,6 +184,7 @@ module keelson_ilf_tb;
     if (finished)
       return;
     finished = 1;
+    report_timing();
     if (errors == 0) begin
       $display("BENCH PASS");
     end
@@ -170,6 +193,14 @@ module keelson_ilf_tb;
       $display("BENCH FAIL");
     end
     $finish;
+  endfunction
+
+  // Report the timing checks, and fail a run that judged no access
+  function automatic void report_timing();
+    $display("timing: %0d APB accesses judged, %0d to %0d pclk cycles in the access phase with at least %0d allowed, irq timed after %0d writes and %0d pictures",
+             apb_timed, apb_fewest_cycles, apb_most_cycles, apb_fewest_allowed(), write_irq_timed, done_irq_timed);
+    if (apb_timed == 0)
+      fail("timing: no APB access was judged");
   endfunction
 
   // Register map tables
@@ -371,6 +402,11 @@ module keelson_ilf_tb;
         end
       end
     end
+    if (expected.picture_last) begin
+      picture_done_time = $realtime;
+      done_irq_earliest = last_pclk_rise + 2.0 * PCLK_PERIOD_NS;
+      done_irq_armed = shadow[4][0] && irq === 1'b0 && presetn === 1'b1;
+    end
     if (expected.ctu_last) begin
       ctu_done_cycle.push_back(cycle);
       $display("output of CTU %0d complete at cycle %0d, %0d beats", expected.ctu, cycle, flt_received + 1);
@@ -434,6 +470,104 @@ module keelson_ilf_tb;
         fail("pready is not 0 during the APB reset");
       if (irq !== 1'b0)
         fail("irq is not 0 during the APB reset");
+    end
+  end
+
+  // Bounds of the APB handshake, in pclk cycles
+  // The request and the acknowledge each cross a two-stage synchronizer, which can take a third cycle in silicon, so
+  // an access completes at least 4 + floor(2 Tclk / Tpclk) cycles into its access phase. Its request is taken once
+  // the previous handshake has closed, at most 3 + floor(4 Tclk / Tpclk) cycles after that access completed, and it
+  // then completes within 5 + floor(4 Tclk / Tpclk) cycles.
+  function automatic int clk_in_pclk(real multiple);
+    return int'($floor(multiple * period_ns / PCLK_PERIOD_NS));
+  endfunction
+
+  function automatic int apb_fewest_allowed();
+    return 4 + clk_in_pclk(2.0);
+  endfunction
+
+  function automatic int apb_most_allowed();
+    realtime taken = apb_previous_done_time + PCLK_PERIOD_NS * real'(3 + clk_in_pclk(4.0));
+    int waiting = 0;
+    if (taken > apb_setup_time)
+      waiting = int'($ceil((taken - apb_setup_time) / PCLK_PERIOD_NS - 0.01));
+    return waiting + 5 + clk_in_pclk(4.0);
+  endfunction
+
+  // Earliest irq change after a write, from the end of its setup phase
+  function automatic realtime irq_write_earliest();
+    return apb_setup_time + PCLK_PERIOD_NS * real'(2 + clk_in_pclk(2.0));
+  endfunction
+
+  // Note every edge of the resets and of test_mode, and every change of irq outside the APB reset
+  always @(posedge rst_n or negedge rst_n or posedge presetn or negedge presetn or posedge test_mode or negedge test_mode)
+    last_reset_edge_time = $realtime;
+
+  always @(posedge irq or negedge irq)
+    if (presetn === 1'b1)
+      irq_change_time = $realtime;
+
+  // Judge the length of an access that meets no reset, and an interrupt change that a write causes
+  // Only an access whose previous access also met no reset is judged, since a reset may hold a handshake open.
+  function automatic void judge_access_time();
+    realtime guard = 3.0 * period_ns + 4.0 * PCLK_PERIOD_NS;
+    int fewest = apb_fewest_allowed();
+    int most = apb_most_allowed();
+    if (last_reset_edge_time > apb_previous_setup_time - guard || !presetn || !rst_n)
+      return;
+    apb_timed++;
+    if (apb_timed == 1 || apb_access_cycles < apb_fewest_cycles)
+      apb_fewest_cycles = apb_access_cycles;
+    if (apb_access_cycles > apb_most_cycles)
+      apb_most_cycles = apb_access_cycles;
+    if (apb_access_cycles < fewest || apb_access_cycles > most)
+      fail($sformatf("APB access to %03h took %0d pclk cycles in its access phase, expected %0d to %0d",
+                     paddr, apb_access_cycles, fewest, most));
+    if (pwrite === 1'b1 && (paddr[11:2] == REG_IRQ_STATUS[11:2] || paddr[11:2] == REG_IRQ_ENABLE[11:2])
+        && picture_done_time < apb_setup_time - 2.0 * period_ns - 4.0 * PCLK_PERIOD_NS) begin
+      write_irq_timed++;
+      if (irq_change_time > apb_setup_time && irq_change_time < irq_write_earliest() - 0.5 * PCLK_PERIOD_NS)
+        fail($sformatf("irq changed %0.1f ns after the setup phase of a write to %03h, earlier than %0.1f ns",
+                       irq_change_time - apb_setup_time, paddr, irq_write_earliest() - apb_setup_time));
+    end
+  endfunction
+
+  // Follow each access in the middle of its pclk cycles
+  always @(negedge pclk) begin
+    if (psel !== 1'b1 || !presetn) begin
+      apb_in_access = 0;
+    end
+    else if (penable !== 1'b1) begin
+      apb_setup_time = $realtime + PCLK_PERIOD_NS / 2.0;
+      apb_access_cycles = 0;
+      apb_in_access = 1;
+    end
+    else if (apb_in_access) begin
+      apb_access_cycles++;
+      if (pready === 1'b1) begin
+        judge_access_time();
+        apb_in_access = 0;
+        apb_previous_setup_time = apb_setup_time;
+        apb_previous_done_time = $realtime + PCLK_PERIOD_NS / 2.0;
+      end
+    end
+  end
+
+  // Check that irq rises after PICTURE_DONE no sooner than the second pclk edge and within two clk and four pclk cycles
+  always @(posedge pclk) begin
+    last_pclk_rise = $realtime;
+    if (done_irq_armed && (!rst_n || !presetn))
+      done_irq_armed = 0;
+    if (done_irq_armed && irq === 1'b1) begin
+      done_irq_armed = 0;
+      done_irq_timed++;
+      if (irq_change_time < done_irq_earliest - 0.5 * PCLK_PERIOD_NS)
+        fail($sformatf("irq rose %0.1f ns after the last output beat of a picture, before the second pclk edge at %0.1f ns",
+                       irq_change_time - picture_done_time, done_irq_earliest - picture_done_time));
+    end
+    else if (done_irq_armed && $realtime > picture_done_time + 2.0 * period_ns + 4.0 * PCLK_PERIOD_NS) begin
+      done_irq_armed = 0;
+      fail("irq did not rise within two clk and four pclk cycles of the last output beat of a picture, with PICTURE_DONE enabled");
     end
   end
 
@@ -756,12 +890,14 @@ module keelson_ilf_tb;
     check_after_pictures("stalls", 2, second.ctu_count);
   endtask
 
-  // Picture edges that cut units, chroma tiles and CTU rows
+  // Picture edges that cut units, chroma tiles and CTU rows, then a picture one unit wide that steps through every QP
   task automatic test_edges();
     tb_picture first = test_picture("edges", 0, seed);
     tb_picture second = test_picture("edges", 1, seed);
+    tb_picture third = test_picture("edges", 2, seed);
     build_or_fail(first);
     build_or_fail(second);
+    build_or_fail(third);
     random_stalls = 1;
     configure(first);
     start_picture(first);
@@ -771,6 +907,10 @@ module keelson_ilf_tb;
     start_picture(second);
     finish_pictures("edges_b");
     check_after_pictures("edges_b", 2, second.ctu_count);
+    configure(third);
+    start_picture(third);
+    finish_pictures("edges_c");
+    check_after_pictures("edges_c", 3, third.ctu_count);
   endtask
 
   // A slice in every CTU, with its own offsets, flags and SAO parameters, and virtual boundaries
@@ -784,15 +924,22 @@ module keelson_ilf_tb;
     check_after_pictures("slices", 1, picture.ctu_count);
   endtask
 
-  // Every SAO class and band offsets in every plane, with the flags across CTU edges drawn per CTU
+  // Every SAO class and band offsets in every plane, with the flags across CTU edges drawn per CTU, and three virtual
+  // boundaries in each direction
   task automatic test_sao();
-    tb_picture picture = test_picture("sao", 0, seed);
-    build_or_fail(picture);
+    tb_picture first = test_picture("sao", 0, seed);
+    tb_picture second = test_picture("sao", 1, seed);
+    build_or_fail(first);
+    build_or_fail(second);
     random_stalls = 1;
-    configure(picture);
-    start_picture(picture);
-    finish_pictures("sao");
-    check_after_pictures("sao", 1, picture.ctu_count);
+    configure(first);
+    start_picture(first);
+    finish_pictures("sao_a");
+    check_after_pictures("sao_a", 1, first.ctu_count);
+    configure(second);
+    start_picture(second);
+    finish_pictures("sao_b");
+    check_after_pictures("sao_b", 2, second.ctu_count);
   endtask
 
   // Nineteen CTUs wide and two tall, SAO in every CTU, long filters on the CTU row edge
@@ -914,6 +1061,19 @@ module keelson_ilf_tb;
     apb_expect(REG_PIC_SIZE, {3'b0, 13'(second.height), 3'b0, 13'(second.width)}, "core reset 2: write in the first cycle");
     $display("core reset 2: write in the first pclk cycle after the release done");
     check_static_registers("core reset 2, registers after the first write");
+
+    // reset the second picture at points spread over its processing, so that resets meet every stage with work in it
+    for (int k = 0; k < FLIGHT_RESETS; k++) begin
+      int delay = FLIGHT_SPACING * (k + 1) + apb_random.range(0, FLIGHT_SPACING - 1);
+      longint samples_before = rec_accepted;
+      longint outputs_before = flt_received;
+      configure(second);
+      start_picture(second);
+      repeat (delay) @(posedge clk);
+      $display("core reset 3.%0d: %0d cycles into the picture, after %0d sample beats and %0d output beats", k, delay,
+               rec_accepted - samples_before, flt_received - outputs_before);
+      core_reset(8 + k % 5, 0);
+    end
 
     // run the second picture whole
     $display("core reset 2: re-programming and running a whole picture");
