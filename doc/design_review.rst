@@ -492,3 +492,13 @@ W15 and runs clean with every fix.
      - They start at row -8 (chroma -4), and the row store's corner words
        serve row -9
      - The planning model
+   * - W16
+     - A picture 128x384, one CTU wide. The pass engine held both groups
+       for 17 cycles, and the full input staging and the output stage then
+       took every free cycle, so a row-store word of the packing stage
+       waited 20 cycles while the next word for the same register was due
+     - High
+     - The packing stage takes the free cycles of a group ahead of the
+       input and the output stage
+     - The packing stage's assertion in every bench run, and the
+       ``stalls`` run

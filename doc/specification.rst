@@ -451,6 +451,14 @@ working buffer's two.
   registers for the chroma pass. At the right picture edge a third chroma
   word is open at once, and the last one is written by read, merge and
   write.
+- The pass engine's reads of the sets go to two 1,280-bit hold registers,
+  shared by both sets. Each read loads its register in the cycle after the
+  read, and each write of the pass merges its samples into the register and
+  writes the merged word. A top unit's first luma cell uses both, for the
+  ``luma_above`` word and for row 123 from ``chroma_above``. Only top units
+  and the chroma passes use the second, so it also serves as the luma gather
+  register of a bottom unit, and the buffer holds four 1,280-bit registers in
+  all.
 - The right chroma margins and the SAO columns occupy four slots of five
   words each at addresses 241 to 250 of both sets, slots 0 and 1 in
   ``luma_above`` and slots 2 and 3 in ``chroma_above``. A slot word holds four
@@ -685,8 +693,11 @@ Port schedule
 
 The pass engine has the ports on the cycles of its cells. The input, the
 output stage and the packing stage take the cycles that it leaves free, on
-the group or set that they need, in this order of priority: the input when
-its staging is full, the output stage, the input, and the packing stage.
+the group or set that they need, in this order of priority: the packing
+stage, the input when its staging is full, the output stage, and the input.
+The packing stage comes first because it holds only a few partly filled
+words. Behind both streams it waited 20 cycles for a row-store word in a
+picture one CTU wide, while the next words of the same registers were due.
 The input stages four tiles, and the output stage reads up to one tile row
 ahead of its output. A line of 9 pair cells holds both ports of the working
 buffer for at most 12 cycles in a row, which four staged tiles cover at one
@@ -762,8 +773,9 @@ row while it sends the current one. It keeps:
 - the next tile row, four lines of 74 samples;
 - the current tile row, four lines of 74, which move up by one at each
   output row;
-- the row above the output row, and the rows above and below the region, one
-  line of 74 each, read ahead of the region's start and end;
+- the row above the output row, one line of 74. The row above the region
+  enters through the first tile row, and the row below it arrives as the
+  next tile row;
 - the left neighbour's SAO columns (one slot word) and right chroma margin (one
   plane's half of a slot word);
 - one 1,280-bit capture register.
@@ -779,8 +791,15 @@ into tile column 7, from the row store, from the SAO columns and right chroma
 margin of the left neighbour, and, for a top unit, from the above-row sets.
 The left neighbour's slot words are read when a region starts and again
 where the next slot word starts (luma row 48, chroma row 16). The output
-stage makes about 186 reads of the working buffer for a top unit and 225 for
-a bottom unit.
+stage makes 186 reads of the working buffer for a top unit and 225 for a
+bottom unit.
+
+The last line of a tile row needs the first line of the next tile row as its
+lower neighbour. Its beats leave one by one as the next tile row is placed:
+beat ``b`` leaves once the next tile row holds column ``8b + 9``. A stage
+hands its workspace on once it has captured and placed the unit's last word,
+while its last tile row is still leaving. The scheduler starts each stage's
+next unit in the cycle in which the previous unit ends.
 
 The input refills a word only once the output stage no longer needs it. The
 output stage releases a tile row of its workspace when it has read it, and the
