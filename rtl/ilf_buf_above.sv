@@ -16,6 +16,7 @@ module ilf_buf_above
   input  logic [1279:0]  row_write_data,
   input  logic [127:0]   row_write_mask,
   input  logic [3:0]     pass_next,
+  input  logic           rows_hold,
 
   input  logic           sao_read_valid,
   input  logic           sao_read_set,
@@ -60,12 +61,14 @@ module ilf_buf_above
   logic [1279:0]     pass_base;
   logic [1279:0]     pass_merged;
 
-  // gather registers of chroma_above and the right-edge part
+  // gather registers of chroma_above and the right-edge parts
   logic [1279:0]     gather [2];
   logic [119:0]      piece;
   logic [1:0]        piece_kind;
   logic [7:0]        piece_addr;
   logic              piece_pending;
+  logic [119:0]      cr_piece;
+  logic              cr_pending;
   logic [7:0]        luma_addr;
   logic              luma_pending;
   logic [7:0]        gather_addr [2];
@@ -78,6 +81,7 @@ module ilf_buf_above
   logic [2:0]        last_luma_strip;
   logic [1:0]        last_chroma_strip;
   logic [7:0]        word_base;
+  logic              edge_chroma;
   logic              luma_done;
   logic [1:0]        gather_done;
 
@@ -92,7 +96,11 @@ module ilf_buf_above
   logic              chroma_free;
   logic              write_luma;
   logic [1:0]        write_gather;
+  logic [1:0]        gather_ready;
+  logic              piece_ready;
+  logic              cr_ready;
   logic              start_piece;
+  logic              start_cr;
   logic              start_slot;
 
   // read, merge and write in flight
@@ -121,6 +129,7 @@ module ilf_buf_above
   assign last_luma_strip = wb_unit.right ? 3'd6 : 3'(wb_unit.luma_cols - 4'd1);
   assign last_chroma_strip = 2'(wb_unit.chroma_cols - 3'd1);
   assign word_base = {wb_unit.ctu_x, wb_unit.ux, 1'b0};
+  assign edge_chroma = chroma_cell & ~wb_tag.deferred & ~wb_unit.right & (wb_tag.line == 5'sd3);
 
   // Complete a luma word at its fourth tile or the last strip, a chroma word with its last Cr part
   assign luma_done = luma_cell & ((strip[1:0] == 2'd3) | (strip == {1'b0, last_luma_strip} + 4'd1));
@@ -207,19 +216,24 @@ module ilf_buf_above
       end
     end
 
-    // right-edge word: row 123 of strip 7, columns 60 to 63 of chroma strip 3
+    // right-edge word: row 123 of strip 7, columns 60 to 63 of chroma strip 3, Cr apart
     if (luma_cell && strip[3]) begin
       piece[79:0] <= wb_samples[240 +: 80];
       piece_kind <= PIECE_LUMA;
       piece_addr <= word_base + 8'd2;
     end
     for (int r = 0; r < 3; r++) begin
-      if (chroma_cell && !wb_tag.deferred && !wb_unit.right && wb_tag.line == 5'sd3) begin
+      if (edge_chroma && !wb_tag.plane) begin
         piece[40 * r +: 40] <= wb_samples[10 * (8 * (5 + r) + 4) +: 40];
       end
+      if (edge_chroma && wb_tag.plane) begin
+        cr_piece[40 * r +: 40] <= wb_samples[10 * (8 * (5 + r) + 4) +: 40];
+      end
     end
-    if (chroma_cell && !wb_tag.deferred && !wb_unit.right && wb_tag.line == 5'sd3) begin
-      piece_kind <= wb_tag.plane ? PIECE_CR : PIECE_CB;
+    if (edge_chroma && !wb_tag.plane) begin
+      piece_kind <= PIECE_CB;
+    end
+    if (edge_chroma) begin
       piece_addr <= word_base + 8'd2;
     end
 
@@ -245,14 +259,21 @@ module ilf_buf_above
   assign luma_free = ~pass_luma & ~merge_luma & ~sao_luma;
   assign chroma_free = ~pass_chroma & ~merge_chroma & ~sao_chroma;
 
-  // Queue: gather words, then the right-edge part, then slot quarters; a merge read starts only
+  // Hold the chroma words and chroma parts while the output stage beside the passes still reads
+  // their old contents, which happens in a CTU one unit wide
+  assign gather_ready = gather_pending & {2{~rows_hold}};
+  assign piece_ready = piece_pending & (~rows_hold | (piece_kind == PIECE_LUMA));
+  assign cr_ready = cr_pending & ~rows_hold;
+
+  // Queue: gather words, then the right-edge parts, then slot quarters; a merge read starts only
   // when the pass leaves the set free in the next cycle
   assign write_luma = luma_free & luma_pending;
-  assign write_gather[1] = chroma_free & gather_pending[1];
-  assign write_gather[0] = chroma_free & gather_pending[0] & ~gather_pending[1];
-  assign start_piece = chroma_free & piece_pending & ~(|gather_pending) & ~pass_next[MEM_CA];
-  assign start_slot = slot_valid & ~start_piece
-                      & (slot_index[1] ? (chroma_free & ~(|gather_pending) & ~pass_next[MEM_CA])
+  assign write_gather[1] = chroma_free & gather_ready[1];
+  assign write_gather[0] = chroma_free & gather_ready[0] & ~gather_ready[1];
+  assign start_piece = chroma_free & piece_ready & ~(|gather_ready) & ~pass_next[MEM_CA];
+  assign start_cr = chroma_free & cr_ready & ~piece_ready & ~(|gather_ready) & ~pass_next[MEM_CA];
+  assign start_slot = slot_valid & ~start_piece & ~start_cr
+                      & (slot_index[1] ? (chroma_free & ~(|gather_ready) & ~pass_next[MEM_CA])
                                        : (luma_free & ~luma_pending & ~pass_next[MEM_LA]));
   assign slot_ready = start_slot;
 
@@ -262,23 +283,23 @@ module ilf_buf_above
       luma_pending <= 1'b0;
       gather_pending <= 2'b00;
       piece_pending <= 1'b0;
+      cr_pending <= 1'b0;
       merge_active <= 1'b0;
     end else begin
       luma_pending <= luma_done | (luma_pending & ~write_luma);
       for (int j = 0; j < 2; j++) begin
         gather_pending[j] <= gather_done[j] | (gather_pending[j] & ~write_gather[j]);
       end
-      piece_pending <= (luma_cell & strip[3])
-                       | (chroma_cell & ~wb_tag.deferred & ~wb_unit.right & (wb_tag.line == 5'sd3))
-                       | (piece_pending & ~start_piece);
-      merge_active <= start_piece | start_slot;
+      piece_pending <= (luma_cell & strip[3]) | (edge_chroma & ~wb_tag.plane) | (piece_pending & ~start_piece);
+      cr_pending <= (edge_chroma & wb_tag.plane) | (cr_pending & ~start_cr);
+      merge_active <= start_piece | start_cr | start_slot;
     end
-    if (start_piece | start_slot) begin
+    if (start_piece | start_cr | start_slot) begin
       merge_set <= start_slot ? slot_index[1] : 1'b1;
       merge_slot <= start_slot;
       merge_addr <= start_slot ? slot_addr(slot_index, int'(slot_position[4:2])) : piece_addr;
       merge_quarter <= slot_position[1:0];
-      merge_kind <= piece_kind;
+      merge_kind <= start_cr ? PIECE_CR : piece_kind;
     end
   end
 
@@ -292,7 +313,7 @@ module ilf_buf_above
       for (int r = 0; r < 3; r++) begin
         merge_data[10 * (8 * r) +: 40] = piece[40 * r +: 40];
         merge_mask[10 * (8 * r) +: 40] = {40{merge_kind == PIECE_CB}};
-        merge_data[480 + 10 * (8 * r) +: 40] = piece[40 * r +: 40];
+        merge_data[480 + 10 * (8 * r) +: 40] = cr_piece[40 * r +: 40];
         merge_mask[480 + 10 * (8 * r) +: 40] = {40{merge_kind == PIECE_CR}};
       end
       merge_data[960 +: 80] = piece[79:0];
@@ -329,7 +350,7 @@ module ilf_buf_above
 
   // Drive chroma_above
   always_comb begin
-    chroma_port.ce = pass_chroma | merge_chroma | sao_chroma | (|write_gather) | start_piece
+    chroma_port.ce = pass_chroma | merge_chroma | sao_chroma | (|write_gather) | start_piece | start_cr
                      | (start_slot & slot_index[1]);
     chroma_port.we = (row_write_valid & row_write_set) | merge_chroma | (|write_gather);
     if (row_read_valid[1]) begin
@@ -344,7 +365,7 @@ module ilf_buf_above
       chroma_port.addr = gather_addr[1];
     end else if (write_gather[0]) begin
       chroma_port.addr = gather_addr[0];
-    end else if (start_piece) begin
+    end else if (start_piece || start_cr) begin
       chroma_port.addr = piece_addr;
     end else begin
       chroma_port.addr = slot_addr(slot_index, int'(slot_position[4:2]));
@@ -360,7 +381,7 @@ module ilf_buf_above
     end
   end
 
-  assign busy = luma_pending | (|gather_pending) | piece_pending | merge_active;
+  assign busy = luma_pending | (|gather_pending) | piece_pending | cr_pending | merge_active;
 
   // Check that the pass never meets itself on a set and no register is refilled before its word is written
   always_ff @(posedge clk) begin
@@ -375,8 +396,10 @@ module ilf_buf_above
         else $error("pass uses hold register 1 while it gathers a luma word");
       assert ((gather_done & gather_pending) == 2'b00)
         else $error("chroma gather word %b completed again before it is written", gather_done & gather_pending);
-      assert (!(piece_pending && ((luma_cell && strip[3]) || (chroma_cell && !wb_tag.deferred && !wb_unit.right && wb_tag.line == 5'sd3))))
+      assert (!(piece_pending && ((luma_cell && strip[3]) || (edge_chroma && !wb_tag.plane))))
         else $error("right-edge part taken before the last one is written");
+      assert (!(cr_pending && edge_chroma && wb_tag.plane))
+        else $error("right-edge Cr part taken before the last one is written");
     end
   end
 

@@ -36,6 +36,7 @@ module ilf_buf_sao
   output logic [1:0]     release_plane,
   output logic [4:0]     release_rows,
   output logic           output_starving,
+  output logic [1:0]     above_read,
 
   output logic           flt_valid,
   input  logic           flt_ready,
@@ -636,6 +637,22 @@ module ilf_buf_sao
         release_rows <= 5'd0;
       end else if (pending.group >= 6'sd0) begin
         release_rows <= 5'(pending.group + 6'sd1);
+      end
+    end
+  end
+
+  // Mark the rows of the CTU row above as read: luma after its first two tile rows, chroma after Cr's first
+  always_ff @(posedge stage_clk) begin
+    if (rst) begin
+      above_read <= 2'b11;
+    end else if (start) begin
+      above_read <= {2{start_unit.uy | start_unit.top}};
+    end else if (issue && pending.group_last && pending.group == -6'sd1) begin
+      if (pending.plane == 2'd0) begin
+        above_read[0] <= 1'b1;
+      end
+      if (pending.plane == 2'd2) begin
+        above_read[1] <= 1'b1;
       end
     end
   end

@@ -91,6 +91,18 @@ module ilf_ctu_buffer
   logic [1:0]    release_plane;
   logic [4:0]    release_rows;
   logic          output_starving;
+  logic [1:0]    above_read;
+
+  // passes beside the output stage of the unit above
+  logic          passes_start;
+  logic          passes_busy;
+  logic          start_held;
+  logic          rows_writer;
+  logic          above_in_output;
+  logic [1:0]    rows_read;
+  logic          rows_hold;
+  logic          packing_busy;
+  logic          rows_busy;
 
   // packing stage requests
   logic          pack_write_valid;
@@ -171,11 +183,11 @@ module ilf_ctu_buffer
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
-    .start            (start_pass),
+    .start            (passes_start),
     .unit             (pass_unit),
     .pass_header      (pass_header),
     .pass_left_header (pass_left_header),
-    .busy             (pass_busy),
+    .busy             (passes_busy),
     .cb_qp_offset     (cb_qp_offset),
     .cr_qp_offset     (cr_qp_offset),
     .cb_qp_table      (cb_qp_table),
@@ -226,7 +238,7 @@ module ilf_ctu_buffer
     .slot_position (slot_position),
     .slot_data     (slot_data),
     .slot_ready    (slot_ready),
-    .pack_busy     (pack_busy)
+    .pack_busy     (packing_busy)
   );
 
   ilf_buf_above rows (
@@ -243,6 +255,7 @@ module ilf_ctu_buffer
     .row_write_data  (row_write_data),
     .row_write_mask  (row_write_mask),
     .pass_next       (pass_next),
+    .rows_hold       (rows_hold),
     .sao_read_valid  (sao_read_valid & sao_read_mem[1]),
     .sao_read_set    (sao_read_mem[0]),
     .sao_read_addr   (sao_read_addr),
@@ -256,7 +269,7 @@ module ilf_ctu_buffer
     .slot_position   (slot_position),
     .slot_data       (slot_data),
     .slot_ready      (slot_ready),
-    .busy            (),
+    .busy            (rows_busy),
     .luma_port       (luma_port),
     .chroma_port     (chroma_port),
     .luma_rdata      (luma_rdata),
@@ -293,6 +306,7 @@ module ilf_ctu_buffer
     .release_plane         (release_plane),
     .release_rows          (release_rows),
     .output_starving       (output_starving),
+    .above_read            (above_read),
     .flt_valid             (flt_valid),
     .flt_ready             (flt_ready),
     .flt_data              (flt_data),
@@ -300,6 +314,31 @@ module ilf_ctu_buffer
     .picture_done          (picture_done),
     .first_ctu_done        (first_ctu_done)
   );
+
+  // Find a bottom unit of a CTU one unit wide below the first CTU row. It rewrites the words of the rows
+  // above that the output stage of the unit above it reads beside its passes.
+  assign rows_writer = pass_unit.ctu_below & !pass_unit.ux & !pass_unit.right & (pass_unit.ctu_y != 6'd0);
+  assign above_in_output = !start_sao & !sao_unit.uy & (sao_unit.ctu_x == pass_unit.ctu_x)
+                         & (sao_unit.ctu_y == pass_unit.ctu_y);
+
+  // Hold its passes until that output stage has read the luma rows, and its chroma words until the
+  // chroma rows are read. The flags are registered, so a held start waits at least one cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_held <= 1'b0;
+      rows_read <= 2'b00;
+    end else begin
+      start_held <= (start_pass & rows_writer) | (start_held & !rows_read[0]);
+      rows_read <= {2{above_in_output}} & above_read;
+    end
+  end
+
+  assign passes_start = (start_pass & !rows_writer) | (start_held & rows_read[0]);
+  assign rows_hold = rows_writer & !rows_read[1];
+
+  // Report the passes busy while held, and the packed words and the rows below until written
+  assign pass_busy = passes_busy | start_held;
+  assign pack_busy = packing_busy | rows_busy;
 
   // Grant each group to the pass, the packing stage, the urgent input, the output stage and the input
   assign free_a = !pass_port_a.ce;
