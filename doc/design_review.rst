@@ -502,3 +502,15 @@ W15 and runs clean with every fix.
        input and the output stage
      - The packing stage's assertion in every bench run, and the
        ``stalls`` run
+   * - W17
+     - A picture 64 samples wide, three CTU rows. Unit (0,1) of a CTU one
+       unit wide starts its passes while the output stage of unit (0,0)
+       still reads the rows of the CTU row above, and its gather writes
+       replaced chroma rows 62 and 63 before they were read. The rule that
+       no word is overwritten held only for CTUs two units wide
+     - High
+     - Such a unit (0,1) starts its passes once that output stage has read
+       the luma rows above, and holds its chroma gather words and right-edge
+       parts until it has read the chroma rows. A unit's passes end only
+       when its packed and above-row words are written
+     - The ``edges`` run's 64x512 picture

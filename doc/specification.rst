@@ -116,7 +116,8 @@ follows:
 Stage                  Starts when
 =====================  =====================================================
 Passes of unit ``k``   The input of unit ``k`` is complete and the passes of
-                       unit ``k - 1`` have ended
+                       unit ``k - 1`` have ended, with its packed and
+                       above-row words written
 SAO of unit ``k``      The passes of unit ``k`` have ended, their margin
                        words are written, and the SAO of unit ``k - 1`` has
                        read its last word
@@ -478,8 +479,17 @@ spare.
 
 The third chroma word that a top unit ``(1, 0)`` reads is word 0 of the next
 CTU column. Unit ``(0, 0)`` of that CTU reads it as well, and only its unit
-``(0, 1)`` rewrites it, after both reads. No word is therefore overwritten
-while a CTU of the row still needs its old contents.
+``(0, 1)`` rewrites it, after both reads. In a CTU two units wide no word is
+therefore overwritten while a CTU of the row still needs its old contents.
+
+In a CTU one unit wide, below the first CTU row, unit ``(0, 1)`` follows
+unit ``(0, 0)`` directly and rewrites words ``4*cx`` to ``4*cx + 2`` of both
+sets while the output stage of ``(0, 0)`` still reads them. Its passes
+therefore start only once that output stage has read the ``luma_above`` words
+and luma row 123, in its first luma tile rows. Its chroma gather words and
+the Cb and Cr parts of its right-edge word wait in their registers until that
+output stage has read its Cr rows 61 to 63, and the Cr part has a register
+of its own.
 
 SAO of the deferred rows runs one column behind their horizontal pass, from
 luma column ``X - 9`` to ``X + 118`` and chroma column ``Xc - 5`` to
