@@ -173,7 +173,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 ci:
 	scripts/ci.sh
 
-# Unit benches of the RTL units and the model
+# Unit benches of the RTL units and the model, with the working buffer's cases generated into the build folder
 unit:
 	scripts/unit_benches.sh
 
