@@ -85,6 +85,14 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 if {[info exists ::scan_inputs_free] && $::scan_inputs_free} {
     set_input_delay {*}$core_outside -max 400 [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+    # Time scan_en into the pclk scan flops and clock gates on pclk, at 40% of its period, and cut its clk
+    # timing there. scan_en changes only while both clocks shift at 100 MHz, so it is no crossing, and the
+    # crossing bound would hold its whole buffer tree to one core period from the clk edge.
+    set_input_delay {*}$apb_outside -max 4000 -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+    set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # The resets are asynchronous and reach only their reset synchronizers. Their input delays only name each one's

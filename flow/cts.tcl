@@ -29,7 +29,14 @@ create_ndr -name clock_trunk -width [list $trunk_layers *2] -spacing [list $trun
 # balanced together with the free ones to one target. Times are in ps. The tree takes SLVT buffers, which
 # came out 40 ps shorter at the slow corner than LVT ones on global routes, and keeps insertion under 350 ps.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# Let the tree copy and size the clock gates of the wrapper's flavour, so that a gate whose registers spread
+# over half the die gets a copy near each group of them. With one gate each, the gated branches ran 160 to
+# 190 ps below their gates, and the latest registers arrived at 440 ps on the global routes.
+set clock_gate_cells [get_lib_cells */ICGx*_ASAP7_75t_R]
+unset_dont_use $clock_gate_cells
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers -apply_ndr none {*}[tool_options CTS_OPTIONS]
+set_dont_use $clock_gate_cells
 report_cts -out_file $stage_dir/cts.rpt
 
 # Collect the clk tree from the port through buffers, inverters and clock gates, and the trunk among it: the

@@ -2,8 +2,8 @@
 source flow/corners.tcl
 source flow/edits.tcl
 
-# Route on a fixed eight threads, as the route stage does
-set_thread_count 8
+# Route on a fixed six threads, as the route stage does
+set_thread_count 6
 read_db $::env(ROUTED_DB)
 set_wire_values
 set ::clock_tree_built 1
@@ -31,6 +31,29 @@ foreach edit $edits {
     source $edit
 }
 if {![llength $edits]} {
+
+    # Give the plain ICGx4 size to each clock gate of a DC size whose enable misses setup. The DC sizes that the
+    # tree builder chose need 107 ps of enable setup against 58 ps, and the gates near the root see the clock
+    # about 160 ps before the mean register, so an input that feeds their enable misses. Repair may not size
+    # clock gates.
+    set plain_gate [get_lib_cells */ICGx4_ASAP7_75t_R]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^ICGx[0-9p]+DC_} [[$inst getMaster] getName]]} continue
+        set worst 1e9
+        foreach path [find_timing_paths -path_delay max -to [get_pins [list $name/ENA $name/SE]]] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+        if {$worst < 0} {
+            puts "eco: $name [[$inst getMaster] getName] to ICGx4, enable slack [format %.1f $worst] ps"
+            replace_cell [get_cells $name] $plain_gate
+        }
+    }
+
+    # Repair setup at a higher price of area, which the core has room for, and go on with the ends in reach
+    if {[tool_options ECO_SETUP_CONFIG] ne ""} {
+        set_opt_config {*}[tool_options ECO_SETUP_CONFIG]
+    }
     repair_timing -setup -setup_margin 0
 
     # Pad the SRAM inputs to 25 ps of hold in the router's timing, 15 ps more than other ends, by raising the

@@ -14,6 +14,18 @@ estimate_parasitics -global_routing
 set record [open $stage_dir/global_route.txt w]
 record_timing $record "global route: routed" routed_
 
+# Bring the SRAM clocks back to their drivers as the global routes time them. The routes slow the deep register
+# tree by about 40 ps at the slow corner and the short SRAM chains by less, so the leads that the tree stage set
+# grow to 50 ps and more, which the SRAM write data then lose in setup.
+source flow/sram_clock.tcl
+set sram_clock_estimate {global_route -end_incremental; estimate_parasitics -global_routing; global_route -start_incremental}
+global_route -start_incremental
+set chains [tune_sram_clocks [standing_sram_chains] routed]
+global_route -end_incremental
+read_constraints $sdc_file
+estimate_parasitics -global_routing
+record_timing $record "global route: sram clocks" sram_
+
 # Repair on the global routes, then legalize and update the routes of what moved. The setup margin covers
 # the step from global-route estimates to extracted wires. Slew and load are repaired once more after hold,
 # since hold buffers can land on long nets.

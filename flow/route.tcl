@@ -2,8 +2,8 @@
 source flow/corners.tcl
 source flow/edits.tcl
 
-# Route on a fixed eight threads, so that a rerun gives the same wires
-set_thread_count 8
+# Route on a fixed six threads, so that a rerun gives the same wires
+set_thread_count 6
 read_db $::env(GLOBAL_ROUTE_DB)
 set_wire_values
 set ::clock_tree_built 1

@@ -12,6 +12,9 @@ set sram_clock_reach 150.0
 set sram_input_pins {addr_in* ce_in we_in wd_in* w_mask_in*}
 set sram_clock_serial 0
 
+# Parasitics after each round of chains: placement estimates up to the tree's repair, global routes after them
+set sram_clock_estimate {estimate_parasitics -placement}
+
 proc rise_arrival {pin} {
     get_property $pin arrival_max_rise
 }
@@ -172,7 +175,7 @@ proc tune_sram_clocks {chains label} {
             incr rebuilt
         }
         if {!$rebuilt} break
-        estimate_parasitics -placement
+        eval $::sram_clock_estimate
         set worst 0.0
         dict for {name chain} $chains {
             set arrival [rise_arrival [get_pins $name/clk]]
@@ -199,6 +202,37 @@ proc sram_chains {iterms} {
     set chains {}
     foreach iterm $iterms {
         dict set chains [[$iterm getInst] getName] [dict create iterm $iterm stage_delay 45.0]
+    }
+    return $chains
+}
+
+# Take up the chains that an earlier stage built: each SRAM's buffers from its clock pin back to the tap net,
+# and the tap as the free tree now stands. The serial number goes on past the highest one in use.
+proc standing_sram_chains {} {
+    global sram_clock_serial
+    set block [ord::get_db_block]
+    set taps [free_clock_taps]
+    set chains {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm clk]
+        set net [$iterm getNet]
+        set buffers {}
+        while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL" && [string match sram_clock_* [[$driver getInst] getName]]} {
+            set buffer [$driver getInst]
+            lappend buffers [get_cells [$buffer getName]]
+            regexp {^sram_clock_([0-9]+)_} [$buffer getName] -> serial
+            set sram_clock_serial [expr {max($sram_clock_serial, $serial)}]
+            set net [[$buffer findITerm A] getNet]
+        }
+        set tap [lsearch -inline -index 0 $taps $net]
+        if {![llength $buffers] || $tap eq ""} {
+            error "sram clock: [$inst getName] has no chain from the free tree"
+        }
+        set name [$inst getName]
+        set arrival [rise_arrival [get_pins $name/clk]]
+        dict set chains $name [dict create iterm $iterm buffers $buffers tap $tap \
+            stage_delay [expr {($arrival - [lindex $tap 1]) / [llength $buffers]}]]
     }
     return $chains
 }
