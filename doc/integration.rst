@@ -5,9 +5,11 @@ Keelson-ILF is a flat hard block in ASAP7 that sits between reconstruction and
 the adaptive loop filter. It runs on the 1.0 GHz decoder pipeline clock and
 takes its configuration over APB at 100 MHz. The specification's target is
 one 128x128 CTU in at most 4,000 core cycles. The workload run of the
-testbench measured 8,823 cycles a CTU (runs 004 and 013), so the block does
-not meet that target. At 1.0 GHz that is about 56 pictures a second at
-7680x4320, against the 120 of the target. These notes give what you need to
+testbench measures 3,680 cycles a CTU on average and 3,971 for the longest
+CTU (run 019), about 130 pictures a second at 7680x4320. The layout of this
+RTL is not closed yet. The layout figures below come from the first design
+(runs 012 and 013), whose RTL took 8,884 cycles a CTU, and are given for
+scale only. These notes give what you need to
 place it in the SoC and time it. "Keelson-ILF interface" gives the ports,
 stream formats, output order and registers, and "Keelson-ILF specification"
 gives the design.
@@ -16,8 +18,8 @@ Outline and pins
 ----------------
 
 The block is a 1.6:1 rectangle. Its size is set at synthesis as
-(macro area + cell area) / 0.53, which gives a core of 427.68 x 267.84 um and
-a die of 432.0 x 272.16 um for the frozen RTL (run 010). Signals are routed
+(macro area + cell area) / 0.53, which gives a core of 479.52 x 300.24 um and
+a die of 483.84 x 304.56 um for the frozen RTL (run 019). Signals are routed
 on M1 to M7. M8 and M9 carry the power mesh at a pitch of 21.6 um, and the
 supply pins ``VDD`` and ``VSS`` are its M9 straps. The LEF gives the final
 outline and each pin's layer and position.
@@ -100,9 +102,8 @@ Streams
 
 The three streams follow the valid and ready rules of "Keelson-ILF
 interface", section Ports. The sample input and the output each carry 3,072
-beats a CTU and the coding input 1,026 beats. At the measured 8,823 cycles a
-CTU (run 004) that keeps them busy in 35% and 12% of the cycles. At the
-target's 4,000 cycles they would be busy in 77% and 26%.
+beats a CTU and the coding input 1,026 beats. At the measured 3,680 cycles a
+CTU (run 019) that keeps them busy in 83% and 28% of the cycles.
 
 The block joins each sample tile with the coding data of its 4x4 blocks, so
 the sample and coding streams of a CTU must progress together, and the block
@@ -224,9 +225,9 @@ rest on the SRAMs' typical-only views and are estimates.
 =================================  ==================================  ===================================
 Figure                             Target or estimate                  Measured
 =================================  ==================================  ===================================
-Cells                              About 50,000 (estimate)             88,104 synthesized (run 010)
-Core outline                       53% at 1.6:1                        427.68 x 267.84 um (run 010)
-Cycles per CTU, worst-case coding  4,000 or fewer                      8,823, not met (runs 004, 013)
+Cells                              About 50,000 (estimate)             187,715 synthesized (run 019)
+Core outline                       53% at 1.6:1                        479.52 x 300.24 um (run 019)
+Cycles per CTU, worst-case coding  4,000 or fewer                      3,680, longest 3,971 (run 019)
 ``clk`` insertion delay            350 ps or less, every corner        310.9 ps at SS (run 012)
 Clock skew, flops and SRAM pins    80 ps or less, every corner         63.1 ps at SS (run 012)
 Cell power, workload               No limit                            19.4 mW of 172.0 mW (run 013)

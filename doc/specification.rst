@@ -11,11 +11,11 @@ second. The block is one flat level in ASAP7, top module ``keelson_ilf``,
 with 20 SRAMs placed around its logic. It was planned at about 50,000 cells,
 and its first synthesis counted 86,189.
 
-This revision describes the working buffer with two unit workspaces, margin
-stores written by the passes, and a pipeline that runs the input, the passes
-and SAO of three units at once. The RTL frozen at commit ba9d151 implements
-the first design, with one workspace and phases run one after another, and
-takes 8,884 cycles a CTU (run 016).
+The working buffer has two unit workspaces and margin stores written by the
+passes, and a pipeline runs the input, the passes and SAO of three units at
+once. The RTL of this design takes 3,680 cycles a CTU on the workload run,
+3,971 at the longest (run 019). The first design, with one workspace and
+phases run one after another, took 8,884 (run 016).
 
 Two documents are part of this specification. "Keelson-ILF interface" gives
 the ports, stream formats, output order, registers and resets. "Filter
@@ -840,10 +840,10 @@ or less.
 The planning model's cycle simulation of the 384x384 picture gives 3,658
 cycles a CTU on average over the eight CTUs after the first, and 3,832 at the
 longest. With the sink ready 80% of the time and the source valid 90% it
-gives 4,163, since the output alone then needs 3,840. These are figures of the model, not of the RTL. The RTL frozen at
-commit ba9d151 implements the earlier design of one workspace and phases run
-one after another, and its workload run gave 8,884 cycles a CTU on the
-384x384 picture (run 016).
+gives 4,163, since the output alone then needs 3,840. The RTL's workload run
+gives 3,680 cycles a CTU on average and 3,971 at the longest (run 019). The
+output stage sets the period: the stages wait on its reads of each unit,
+which get few free cycles during the luma passes.
 
 Luma lines per cycle
 --------------------
@@ -875,13 +875,88 @@ The cell figures come from runs 001 and 002 on the first design. The
 specification's ceiling on the planned size is 176,000 cells, twice the
 88,000 that synthesis measured at 4 lines (88,104 in run 010).
 
-The table gives where the cells go in the first design, from the synthesized
-netlists at each setting. The netlist is flat and names only flops, clock
+The first table gives where the cells go in the design as built, from the
+synthesized netlist of the RTL frozen in run 019. The second gives the first
+design, from the synthesized netlists at each setting. The netlist is flat and names only flops, clock
 gates and SRAMs by their hierarchy, so ``scripts/unit_cells.py`` assigns each
 other cell to the unit whose named cells its logic cone reaches. The split is
 therefore an estimate, and only the totals come straight from the netlists.
-The revised working buffer has no margin engine, and its pass engine, output
-stage and above-row ports change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Unit, revised working buffer, ``LUMA_LINES`` = 8
+     - Cells
+     - Flops
+     - Area (um2)
+   * - Boundary strength
+     - 8,594
+     - 3,054
+     - 1,366.9
+   * - Edge decisions
+     - 4,707
+     - 628
+     - 649.4
+   * - Luma filter array
+     - 40,851
+     - 5,978
+     - 6,010.1
+   * - Chroma filters (two)
+     - 17,324
+     - 3,214
+     - 2,634.7
+   * - SAO
+     - 3,549
+     - 248
+     - 434.1
+   * - Input staging
+     - 4,903
+     - 1,615
+     - 766.5
+   * - Packing stage
+     - 9,018
+     - 2,621
+     - 1,439.0
+   * - Above-row ports, hold and gather registers
+     - 23,250
+     - 5,434
+     - 3,316.9
+   * - Pass engine control
+     - 20,025
+     - 4,285
+     - 2,936.3
+   * - Output stage control and line registers
+     - 34,852
+     - 11,504
+     - 5,756.2
+   * - Edge scheduler
+     - 3,728
+     - 994
+     - 566.8
+   * - Port merge and SRAM selects
+     - 11,619
+     - 3
+     - 1,588.5
+   * - APB bridge and registers
+     - 2,130
+     - 1,175
+     - 449.0
+   * - Wrappers, synchronizers, top level and shared logic
+     - 3,165
+     - 12
+     - 387.8
+   * - Total
+     - 187,715
+     - 40,765
+     - 28,302.3
+
+The buffer's registers set most of the growth. The output stage keeps nine
+lines of 74 samples, a 1,280-bit capture register and a slot word and a half
+(11,504 flops), and the above-row ports keep four 1,280-bit registers. The
+synthesized size is above the planned 176,000 cells, and the sign-off size
+check allows up to 1.5 times the plan.
+
 
 .. list-table::
    :header-rows: 1
@@ -1084,7 +1159,9 @@ South pin gap               60.1 um
 ==========================  ==========================
 
 The outline follows the cell area of the synthesized netlist and changes
-with the RTL.
+with the RTL. The RTL frozen in run 019 synthesizes to 28,302 um2 of cells,
+which gives a core of 479.52 x 300.24 um (1.597:1, 52.96% at the start) and a
+die of 483.84 x 304.56 um.
 
 Every SRAM has all its signal pins on one long edge, on M4. Each macro is
 placed R0 or MY so that its pins face a strip of logic shared with its

@@ -15,16 +15,17 @@ the figure.
 RTL freeze
 ----------
 
-The RTL was frozen at commit fa3f93f, the RTL of runs 006 and 007: every
-bench run passed on it, coverage was 99.5% of lines and 98.6% of branches,
-and the layout routed clean. A later change of the RTL needs a reason from a
+The RTL was first frozen at commit fa3f93f and then at ba9d151, for the reset
+crossing of run 007. The CTU period of runs 004 and 013, 8,823 cycles against
+4,000, reopened it: the working buffer was rebuilt with two unit workspaces
+to the revised specification (run 018, whose branch was lost, and run 019).
+The RTL is now frozen at commit 0671532. Every bench run passes on it, with
+3,680 cycles a CTU, coverage is 99.71% of lines and 99.45% of branches, and
+27 of 30 mutants and 17 of 20 control mutants are caught. It synthesizes to
+187,715 cells and 28,302 um2, which gives a core of 479.52 x 300.24 um and a
+die of 483.84 x 304.56 um. A later change of the RTL needs a reason from a
 report, a review or a failing test, recorded here with the run that shows
-it. One change has been made since, for the reset crossing that run 007
-failed: commit ba9d151 builds the reset synchronizer's test-mode bypass from
-library cells, and the RTL is now frozen there. It synthesizes to 88,104
-cells and 13,130 um2 (run 010), and the core stays at 427.68 x 267.84 um and
-the die at 432.0 x 272.16 um. The CTU period (run 004) remains a known
-reason for a later change.
+it.
 
 Table of runs
 -------------
@@ -237,3 +238,78 @@ something, a record named after its number and subject.
      - n/a
      - 39,238 um2 placed
      - `018_revised_buffer.rst <018_revised_buffer.rst>`__
+   * - 019
+     - 2026-12-21
+     - RTL of the revised working buffer, merged and frozen at 0671532:
+       3,680 cycles a CTU, 187,715 cells, placed
+     - -6.2 ps (est.)
+     - -17.6 ps (est.)
+     - +20.3 ps at SS (est.)
+     - n/a
+     - n/a
+     - 28,302 um2
+     - `019_revised_buffer_freeze.rst <019_revised_buffer_freeze.rst>`__
+   * - 020
+     - 2026-12-21
+     - Global route of commit a307c6f, stopped at the gate before
+       detailed routing; clock tree trials
+     - -69.1 ps (est.)
+     - -1,241 ps (est.)
+     - +2.4 ps at FF (est.)
+     - 0
+     - n/a
+     - 36,825 um2
+     - `020_global_route_stop.rst <020_global_route_stop.rst>`__
+   * - 021
+     - 2026-12-21
+     - Synthesis to global route: ``scan_en`` on ``pclk``, clock gate
+       copies, SRAM clocks on the global routes
+     - -45.9 ps (est.)
+     - -3,262 ps (est.)
+     - +1.7 ps at FF (est.)
+     - 0
+     - n/a
+     - 36,033 um2
+     - `021_clock_gate_copies.rst <021_clock_gate_copies.rst>`__
+   * - 022
+     - 2026-12-21
+     - Clock tree and global route with plain gate sizes only, taken back
+     - -42.8 ps (est.)
+     - -6,139 ps (est.)
+     - +2.9 ps at FF (est.)
+     - 0
+     - n/a
+     - 37,544 um2
+     - `021_clock_gate_copies.rst <021_clock_gate_copies.rst>`__
+   * - 023
+     - 2026-12-21
+     - Detailed route, ECO stage and GDS on run 021
+     - -31.3 ps (est.)
+     - -1,411 ps (est.)
+     - +1.2 ps at FF (est.)
+     - 0
+     - 0 router markers
+     - 36,138 um2
+     - `023_route_and_eco.rst <023_route_and_eco.rst>`__
+   * - 024
+     - 2026-12-21
+     - ECO stage with plain gates for enables that miss and a higher price
+       of area, and GDS
+     - -1.1 ps (est.)
+     - -6.9 ps (est.)
+     - -1.0 ps at FF (est.)
+     - 0
+     - 0 router markers
+     - 36,146 um2
+     - `023_route_and_eco.rst <023_route_and_eco.rst>`__
+   * - 025
+     - 2026-12-21
+     - Frozen RTL to global route, stopped at the gate before detailed
+       routing
+     - -50.4 ps (est.)
+     - -6,566 ps (est.)
+     - +3.6 ps at FF (est.)
+     - 0
+     - n/a
+     - 37,650 um2
+     - `025_frozen_global_route.rst <025_frozen_global_route.rst>`__

@@ -5,65 +5,60 @@ in ASAP7 at 1.0 GHz. It takes reconstructed 10-bit 4:2:0 samples and per-4x4
 coding data on two valid/ready streams, applies the deblocking filter and
 sample adaptive offset of ITU-T H.266 to each 128x128 CTU through a banked
 working buffer, and sends the final samples to the adaptive loop filter.
-Control is on APB. It is one flat block of about 88,000 synthesized cells and
-20 SRAMs.
+Control is on APB. It is one flat block of about 188,000 synthesized cells
+and 20 SRAMs.
 
-**The design is not signed off.** The whole sign-off run on the current
-layout (run 013) ended SIGNOFF OPEN: 27 checks pass and one is open, the CTU
-period, because the working buffer runs its passes one after another. The
-workload run on a picture of three CTU rows and columns gives 8,884 cycles a
-CTU against the target of 4,000 (run 016). That miss stands in
-`signoff/pending`. The project's own target checks pass on the same layout.
-The specification (`doc/specification.rst`) now describes a revised working
-buffer with two unit workspaces and a three-stage pipeline, reviewed in
-`doc/design_review.rst` (W1 to W15), whose planning model
-(`scripts/buffer_plan.py`) gives about 3,650 cycles a CTU. Its RTL lies on
-the development branch `buffer-v2` (run 018): all twelve bench runs pass and
-the workload takes 3,574 cycles a CTU, but it synthesizes to 210,050 cells,
-over the specification's planned 176,000, and its mutant check catches 24 of
-30 against 85%, so it is not merged.
+**The design is not signed off.** The RTL of the revised working buffer, with
+two unit workspaces and the input, passes and SAO of three units in flight,
+is frozen at commit 0671532 (run 019). Its workload run takes 3,680 cycles a
+CTU, against the target of 4,000, and all twelve bench runs, coverage and the
+mutant check pass. Its layout is not closed: the flow of the frozen RTL
+stopped at the gate before detailed routing, 0.4 ps beyond the flow's own
+limit of 5% of the period (run 025). The closest layout, of commit a307c6f
+before the last two RTL fixes (run 024), meets setup at SS but misses hold
+at FF by 3 ps on four ends and the clock targets at SS (skew 99.4 ps,
+insertion 411.9 ps). No whole sign-off run has been made on the revised
+design, and the open items stand in `signoff/pending`.
 
-![Routed layout](doc/images/layout.png)
+![Layout](doc/images/layout.png)
 
-The picture shows the final layout of run 012: the coding-data row store at
+The picture shows the final layout of run 024: the coding-data row store at
 the north-west, the above-row SRAMs along the north and south edges, the
 working-buffer SRAMs at the south-east, the M8 and M9 supply mesh, and the
-M3 and M4 wiring over the logic. The core is 427.68 x 267.84 um. `make
-doc-picture` draws it from the final DEF.
+M3 and M4 wiring over the logic, with the placement density in colour. The
+core is 479.52 x 300.24 um. `make doc-picture` draws it from the final DEF.
 
 ## Targets and results
 
 Figures come from the runs named in the Run column (`runs/README.rst`).
 Timing and power figures rest on the SRAMs' typical-only views and are
-estimates.
+estimates. Layout figures of run 024 come from commit a307c6f, whose RTL
+differs from the frozen one in the output stage's line handling, the
+scheduler's hand-over and the hold of a CTU one unit wide.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| CTU period, worst-case workload | at most 4,000 cycles | 8,884 cycles, longest 9,261 (384x384) | bench, 016 | missed |
-| Setup at SS 0.63 V 100 C, 5% OCV, func and shift | slack >= 0 | +38.6 ps func, +170.4 ps shift | 013 | met |
-| Hold at FF, func and shift | slack >= 0 | +7.6 ps in both modes | 013 | met |
-| Placed setup at SS | within 5% of the period (-50 ps) | -19.0 ps, no overflow | 009, 010 | met |
-| Clock skew over flops and macro clock pins | at most 80 ps | 63.1 ps at SS, 54.3 ps at FF | 012, own check | met |
-| Clock insertion delay | at most 350 ps | 310.9 ps at SS, 212.4 ps at FF | 012, own check | met |
-| Starting utilization, aspect ratio | 53%, 1.6:1 | 53.43%, 427.68 x 267.84 um (1.597:1) | 010 | met |
-| Port budgets, electrical limits, crossings | specification | sdc, electrical, constrained, crossings pass | 013 | met |
-| Pin sides, macro orientation, layers, chains | plan | every item passes | 010, floorplan check | met |
-| SLVT share of cells | at most 35% | 16.85% of placed cells | 012, own check | met |
-| Hold buffers | under 10% of cell area | 5.39% of cell area | 012, own check | met |
-| Static IR drop per rail | at most 3% | 2.31% VDD (16.2 mV), 2.16% VSS | 013 | met |
-| Idle standard-cell power | at most 15% of workload | 11.13% (2.18 of 19.59 mW), stream inputs held | 017, own check | met |
-| Scan shift through every chain | 16 chains | 16 of 16 shift 128 bits | 012, own check | met |
-| No control output unknown after reset | four-state run | passes | RTL, own check | met |
-| Cells | about 50,000 (ceiling 100,000) | 88,104 synthesized | 010 | under the ceiling |
-| Bench runs, gate-level runs | all pass | 12 of 12 on RTL, synthesized and final netlists | 016 | met |
-| Final netlist against the RTL | proved | equiv passes, and rtl passes with 1,659 of 60,344 points on 20,000 random cycles | 013 | met |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | 016 | met |
-| Mutants | 85% overall | 27 of 30 (90.0%), control 100% | 016 | met |
-| Router violations, DRC, LVS | none | 0 router markers, 0 DRC faults in the 247 of 1,232 windows that the deck ran on, LVS clean | 013 | met |
-
-The RTL is frozen at commit ba9d151 (see `runs/README.rst`): 88,104
-synthesized cells and 13,130 um2, a core of 427.68 x 267.84 um and a die of
-432.0 x 272.16 um.
+| CTU period, worst-case workload | at most 4,000 cycles | 3,680 cycles, longest 3,971 (384x384) | bench, 019 | met |
+| Setup at SS 0.63 V 100 C, 5% OCV, func and shift | slack >= 0 | +1.6 ps func, +207.9 ps shift | 024 | met on run 024 |
+| Hold at FF, func and shift | slack >= 0 | -3.0 ps on 4 ends func, +8.5 ps shift | 024 | missed |
+| Placed setup at SS | within 5% of the period (-50 ps) | -6.2 ps, frozen RTL | 019 | met |
+| Setup at the gate before detailed routing | within 5% of the period | -50.4 ps, frozen RTL | 025 | missed |
+| Clock skew over flops and macro clock pins | at most 80 ps | 99.4 ps at SS, 66.3 ps at FF | 024, own check | missed |
+| Clock insertion delay | at most 350 ps | 411.9 ps at SS, 277.8 ps at FF | 024, own check | missed |
+| Starting utilization, aspect ratio | 53%, 1.6:1 | 52.96%, 479.52 x 300.24 um | 019 | met |
+| Electrical limits, port budgets | specification | no slew, capacitance or fanout fault; sdc and constrained checks | 024 | met on run 024 |
+| Pin sides, macro orientation, layers, chains | plan | every item passes | 019, floorplan check | met |
+| SLVT share of cells | at most 35% | 19.35% | 024, own check | met |
+| Hold buffers | under 10% of cell area | 4.27% of cell area | 024, own check | met |
+| Static IR drop, DRC, LVS, crossings | specification | not run on the revised design | | open |
+| Idle standard-cell power | at most 15% of workload | not run on the revised design (first design 11.13%, run 017) | | open |
+| Scan shift through every chain | 16 chains | not run on the revised design | | open |
+| No control output unknown after reset | four-state run | passes, frozen RTL | 019, own check | met |
+| Cells | about 50,000; specification's plan 176,000 | 187,715 synthesized | 019 | over the plan |
+| Bench runs | all pass | 12 of 12 on the RTL; netlists not simulated | 019 | met on RTL |
+| Placed netlist against the RTL | proved | equivalent | 019 | met |
+| Coverage | 90% of lines and branches | 99.71% of lines, 99.45% of branches | 019 | met |
+| Mutants | 85% overall, 70% control | 27 of 30 (90%), control 17 of 20 (85%) | 019 | met |
 
 ## Layout of the repository
 
