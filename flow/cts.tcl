@@ -27,7 +27,7 @@ create_ndr -name clock_trunk -width [list $trunk_layers *2] -spacing [list $trun
 
 # Build the register tree in one run, so that the gated branches under the first-level clock gates are
 # balanced together with the free ones to one target. Times are in ps. The tree takes SLVT buffers, which
-# came out 40 ps shorter at the slow corner than LVT ones on global routes, and keeps insertion under 350 ps.
+# came out 40 ps shorter at the slow corner than LVT ones on global routes.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # Let the tree copy and size the clock gates of the wrapper's flavour, so that a gate whose registers spread

@@ -50,16 +50,53 @@ if {![llength $edits]} {
         }
     }
 
+    # Put buffers in front of each SRAM clock pin that the extraction puts too far ahead of the latest register
+    # for the skew limit, with 10 ps to spare. The chains were set on the global routes, and the extraction
+    # makes some of them 30 ps faster than the register tree: chroma_above_3 arrived at 312.4 ps against
+    # 345.6 to 411.9 ps over the registers in run 024. One buffer beside the pin adds about 15 ps at SS.
+    set skew_limit 80.0
+    set skew_spare 10.0
+    set delay_buffer BUFx4_ASAP7_75t_SL
+    set delay_step 15.0
+    set latest 0.0
+    foreach pin [all_registers -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            set latest [expr {max($latest, $arrival)}]
+        }
+    }
+    set floor [expr {$latest - $skew_limit + $skew_spare}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+        if {$arrival >= $floor} continue
+        set count [expr {int(ceil(($floor - $arrival) / $delay_step))}]
+        set box [[$inst findITerm clk] getBBox]
+        set macro [$inst getBBox]
+        set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set side [expr {abs([$box xMin] - [$macro xMin]) < abs([$box xMax] - [$macro xMax]) ? -1 : 1}]
+        set load [get_pins $name/clk]
+        for {set step 0} {$step < $count} {incr step} {
+            set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins $load -location [list [expr {$pin_x + (2.0 + $step) * $side}] $pin_y] \
+                -buffer_name sram_clock_delay_$step -net_name sram_clock_delay_$step]
+            set load [get_pins [get_name $buffer]/A]
+        }
+        puts "eco: $name clock at [format %.1f $arrival] ps, [format %.1f $floor] ps wanted, $count buffers in front"
+    }
+
     # Repair setup at a higher price of area, which the core has room for, and go on with the ends in reach
     if {[tool_options ECO_SETUP_CONFIG] ne ""} {
         set_opt_config {*}[tool_options ECO_SETUP_CONFIG]
     }
     repair_timing -setup -setup_margin 0
 
-    # Pad the SRAM inputs to 25 ps of hold in the router's timing, 15 ps more than other ends, by raising the
-    # hold uncertainty on the SRAM clock pins for this repair alone. Sign-off's extraction puts the SRAM clock
+    # Pad the ends to 15 ps of hold in the router's timing, and the SRAM inputs to 25 ps, by raising the hold
+    # uncertainty on the SRAM clock pins for this repair alone. Sign-off's extraction puts the SRAM clock
     # chains later and the data earlier at FF than the router's: an SRAM input that the router put at +11.1 ps
-    # missed by 4.4 ps in run 011.
+    # missed by 4.4 ps in run 011. Between registers of two gated branches it read hold up to 4 ps worse than
+    # the router, and four such ends that the router put at -1 to +3 ps missed in run 024.
     set sram_clock_pins {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -68,10 +105,10 @@ if {![llength $edits]} {
     }
     foreach mode {func shift} {
         set_mode $mode
-        set_clock_uncertainty -hold 23 $sram_clock_pins
+        set_clock_uncertainty -hold 18 $sram_clock_pins
     }
     set_mode func
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 10 {*}[tool_options HOLD_PAD_OPTIONS]
+    repair_timing -hold -hold_margin 15 -max_buffer_percent 10 {*}[tool_options HOLD_PAD_OPTIONS]
     foreach mode {func shift} {
         set_mode $mode
         set_clock_uncertainty -hold 8 $sram_clock_pins

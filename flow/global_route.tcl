@@ -26,6 +26,24 @@ read_constraints $sdc_file
 estimate_parasitics -global_routing
 record_timing $record "global route: sram clocks" sram_
 
+# Give the plain ICGx4 size to each clock gate of a DC size whose enable misses setup on the global routes. The
+# DC sizes that the tree builder chose need 107 ps of enable setup against 58 ps, and the gates near the root see
+# the clock early, so the coding port's valid, with its 550 ps input delay, misses at their enables. Repair may
+# not size clock gates.
+set plain_gate [get_lib_cells */ICGx4_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^ICGx[0-9p]+DC_} [[$inst getMaster] getName]]} continue
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay max -to [get_pins [list $name/ENA $name/SE]]] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    if {$worst < 0} {
+        puts "global route: $name [[$inst getMaster] getName] to ICGx4, enable slack [format %.1f $worst] ps"
+        replace_cell [get_cells $name] $plain_gate
+    }
+}
+
 # Repair on the global routes, then legalize and update the routes of what moved. The setup margin covers
 # the step from global-route estimates to extracted wires. Slew and load are repaired once more after hold,
 # since hold buffers can land on long nets.
