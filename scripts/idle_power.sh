@@ -17,7 +17,7 @@ mkdir -p "$out_dir"
 # models, and only the clock gate from its own model.
 macros=$(ls tb/macros/*.sv)
 printf '%s\n' tb/cells/*.sv $macros $rtl_files $bench_files tb/activity_tb.sv > "$out_dir/rtl.f"
-printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.sv $macros "$cell_models" "$netlist" rtl/ilf_pkg.sv $bench_files tb/activity_tb.sv > "$out_dir/netlist.f"
+printf '%s\n' tb/cells/ICG*_ASAP7_75t_R.sv $macros "$cell_models" "$netlist" rtl/ilf_pkg.sv $bench_files tb/activity_tb.sv > "$out_dir/netlist.f"
 
 figure() {
   sed -n "s/^FIGURE $1 \([0-9.]*\)$/\1/p" "$2" | tail -1

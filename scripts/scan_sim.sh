@@ -21,7 +21,7 @@ grep '^scan: ' "$out_dir/chains.log"
 # Build the netlist with the cell and memory models, four-state, and shift
 echo "scan: building the simulation"
 if ! iverilog -g2012 -o "$out_dir/scan_shift.vvp" -s scan_shift_tb tb/scan_shift_tb.sv "$netlist" "$cell_models" \
-    tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/*.sv > "$out_dir/build.log" 2>&1; then
+    tb/cells/ICG*_ASAP7_75t_R.sv tb/macros/*.sv > "$out_dir/build.log" 2>&1; then
   tail -20 "$out_dir/build.log"
   echo "FAIL: the simulation did not build, log $out_dir/build.log"
   exit 1
