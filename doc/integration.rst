@@ -7,9 +7,10 @@ takes its configuration over APB at 100 MHz. The specification's target is
 one 128x128 CTU in at most 4,000 core cycles. The workload run of the
 testbench measures 3,680 cycles a CTU on average and 3,971 for the longest
 CTU (run 019), about 130 pictures a second at 7680x4320. The layout of this
-RTL is not closed yet. The layout figures below come from the first design
-(runs 012 and 013), whose RTL took 8,884 cycles a CTU, and are given for
-scale only. These notes give what you need to
+RTL reaches GDS (run 026) but is not signed off, and its hand-off views have
+not been written. The power, IR and hand-off figures below come from the
+first design (runs 012 to 014), whose RTL took 8,884 cycles a CTU, and are
+given for scale only. These notes give what you need to
 place it in the SoC and time it. "Keelson-ILF interface" gives the ports,
 stream formats, output order and registers, and "Keelson-ILF specification"
 gives the design.
@@ -228,8 +229,8 @@ Figure                             Target or estimate                  Measured
 Cells                              About 50,000 (estimate)             187,715 synthesized (run 019)
 Core outline                       53% at 1.6:1                        479.52 x 300.24 um (run 019)
 Cycles per CTU, worst-case coding  4,000 or fewer                      3,680, longest 3,971 (run 019)
-``clk`` insertion delay            350 ps or less, every corner        310.9 ps at SS (run 012)
-Clock skew, flops and SRAM pins    80 ps or less, every corner         63.1 ps at SS (run 012)
+``clk`` insertion delay            350 ps or less, every corner        376.8 ps at SS, not met (run 026)
+Clock skew, flops and SRAM pins    80 ps or less, every corner         68.9 ps at SS (run 026)
 Cell power, workload               No limit                            19.4 mW of 172.0 mW (run 013)
 Idle cell power, data held         15% of the workload figure or less  11.26%, 2.18 of 19.35 mW (run 013)
 Idle cell power, random data       15% of the workload figure or less  20.63%, 3.99 of 19.35 mW (run 014)

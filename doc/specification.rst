@@ -1205,6 +1205,15 @@ UHD Videos", section III.1. The gated branches are built and balanced
 together below their gates, to one target, because branches balanced one at a
 time do not match each other.
 
+In the revised design about 40,400 of the 40,765 flops sit behind 88 gates,
+some of whose registers spread over 284 x 172 um. The tree builder therefore
+copies a gate near each group of its registers, which gave 334 gates and
+about 23 ps less insertion delay (runs 020 and 021). A copy lies further
+from the root than its original, so more of the tree toggles with no CTU in
+flight. The gates whose enables come straight from a port or miss setup on
+the global routes take the plain ``ICGx4`` size, whose enable needs 58 ps of
+setup against 107 ps for the larger sizes that the tree builder picks.
+
 The 20 SRAM clock pins hang on the register tree. The SRAMs need 50 ps of hold
 on every input at every corner, so their clock pins are clocked up to about
 30 ps (at SS) ahead of the flops that drive them. A larger offset would cover

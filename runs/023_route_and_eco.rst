@@ -72,8 +72,18 @@ Cell area                               36,138 um2        36,146 um2
 Checks on the final layout of run 024
 -------------------------------------
 
-The sign-off command ran its slack, electrical, clocks, sdc and constrained
-checks on the final layout, with four jobs, in about 80 minutes:
+The sign-off command's slack and electrical checks ran on the final layout,
+with four jobs, in about 89 minutes. Its clocks, sdc and constrained checks
+had not finished when this record was written.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/FF: -0.002991 ns (at least 0), 4 of 85245 endpoints miss
+         fail hold/shift/FF: -0.002991 ns (at least 0), 4 of 85263 endpoints miss
+
+Its reports give:
 
 .. code-block:: text
 

@@ -313,3 +313,14 @@ something, a record named after its number and subject.
      - n/a
      - 37,650 um2
      - `025_frozen_global_route.rst <025_frozen_global_route.rst>`__
+   * - 026
+     - 2026-12-21
+     - Frozen RTL to GDS: plain clock-gate sizes at global route, hold pad
+       to 15 ps and SRAM clock delays in the ECO stage
+     - -0.2 ps (est.)
+     - -0.3 ps (est.)
+     - +14.2 ps at FF (est.)
+     - 0
+     - 0 router markers
+     - 38,411 um2
+     - `026_frozen_layout.rst <026_frozen_layout.rst>`__

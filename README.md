@@ -12,17 +12,15 @@ and 20 SRAMs.
 two unit workspaces and the input, passes and SAO of three units in flight,
 is frozen at commit 0671532 (run 019). Its workload run takes 3,680 cycles a
 CTU, against the target of 4,000, and all twelve bench runs, coverage and the
-mutant check pass. Its layout is not closed: the flow of the frozen RTL
-stopped at the gate before detailed routing, 0.4 ps beyond the flow's own
-limit of 5% of the period (run 025). The closest layout, of commit a307c6f
-before the last two RTL fixes (run 024), meets setup at SS but misses hold
-at FF by 3 ps on four ends and the clock targets at SS (skew 99.4 ps,
-insertion 411.9 ps). No whole sign-off run has been made on the revised
-design, and the open items stand in `signoff/pending`.
+mutant check pass. Its layout reaches GDS with -0.2 ps of setup at SS and
++14.2 ps of hold at FF in the router's timing, and skew within its limit,
+but the clock insertion delay at SS is 376.8 ps against 350 (run 026). No
+sign-off run has been made on that layout yet. The open items stand in
+`signoff/pending`.
 
 ![Layout](doc/images/layout.png)
 
-The picture shows the final layout of run 024: the coding-data row store at
+The picture shows the final layout of run 026: the coding-data row store at
 the north-west, the above-row SRAMs along the north and south edges, the
 working-buffer SRAMs at the south-east, the M8 and M9 supply mesh, and the
 M3 and M4 wiring over the logic, with the placement density in colour. The
@@ -32,27 +30,28 @@ core is 479.52 x 300.24 um. `make doc-picture` draws it from the final DEF.
 
 Figures come from the runs named in the Run column (`runs/README.rst`).
 Timing and power figures rest on the SRAMs' typical-only views and are
-estimates. Layout figures of run 024 come from commit a307c6f, whose RTL
-differs from the frozen one in the output stage's line handling, the
-scheduler's hand-over and the hold of a CTU one unit wide.
+estimates. Run 026 is the layout of the frozen RTL. Run 024 is the layout
+of commit a307c6f, before the last two RTL fixes, and is the latest layout
+that the sign-off command's slack and electrical checks have read.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | CTU period, worst-case workload | at most 4,000 cycles | 3,680 cycles, longest 3,971 (384x384) | bench, 019 | met |
-| Setup at SS 0.63 V 100 C, 5% OCV, func and shift | slack >= 0 | +1.6 ps func, +207.9 ps shift | 024 | met on run 024 |
-| Hold at FF, func and shift | slack >= 0 | -3.0 ps on 4 ends func, +8.5 ps shift | 024 | missed |
-| Placed setup at SS | within 5% of the period (-50 ps) | -6.2 ps, frozen RTL | 019 | met |
-| Setup at the gate before detailed routing | within 5% of the period | -50.4 ps, frozen RTL | 025 | missed |
-| Clock skew over flops and macro clock pins | at most 80 ps | 99.4 ps at SS, 66.3 ps at FF | 024, own check | missed |
-| Clock insertion delay | at most 350 ps | 411.9 ps at SS, 277.8 ps at FF | 024, own check | missed |
+| Setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | -0.2 ps func, +197.9 ps shift (router); +1.6 ps func in sign-off on run 024 | 026, 024 | not signed off |
+| Hold at FF, func and shift | slack >= 0 | +14.2 ps (router); -3.0 ps on 4 ends in sign-off on run 024 | 026, 024 | not signed off |
+| Placed setup at SS | within 5% of the period (-50 ps) | -6.2 ps | 019 | met |
+| Clock skew over flops and macro clock pins | at most 80 ps | 68.9 ps at SS, 54.7 ps at FF | 026, own check | met |
+| Clock insertion delay | at most 350 ps | 376.8 ps at SS, 257.7 ps at FF | 026, own check | missed at SS |
 | Starting utilization, aspect ratio | 53%, 1.6:1 | 52.96%, 479.52 x 300.24 um | 019 | met |
-| Electrical limits, port budgets | specification | no slew, capacitance or fanout fault; sdc and constrained checks | 024 | met on run 024 |
+| Electrical limits | specification | 13 of 13 electrical items pass | 024 | met on run 024 |
+| Port budgets, constraints, clock checks | specification | not finished on run 024, not run on 026 | | open |
 | Pin sides, macro orientation, layers, chains | plan | every item passes | 019, floorplan check | met |
-| SLVT share of cells | at most 35% | 19.35% | 024, own check | met |
-| Hold buffers | under 10% of cell area | 4.27% of cell area | 024, own check | met |
+| SLVT share of cells | at most 35% | 23.04% | 026, own check | met |
+| Hold buffers | under 10% of cell area | 9.35% of cell area | 026, own check | met |
+| Router violations | none | 0 | 026 | met |
 | Static IR drop, DRC, LVS, crossings | specification | not run on the revised design | | open |
-| Idle standard-cell power | at most 15% of workload | not run on the revised design (first design 11.13%, run 017) | | open |
-| Scan shift through every chain | 16 chains | not run on the revised design | | open |
+| Idle standard-cell power | at most 15% of workload | not measured on the revised design (first design 11.13%, run 017) | | open |
+| Scan shift through every chain | 16 chains | not finished on the revised design | | open |
 | No control output unknown after reset | four-state run | passes, frozen RTL | 019, own check | met |
 | Cells | about 50,000; specification's plan 176,000 | 187,715 synthesized | 019 | over the plan |
 | Bench runs | all pass | 12 of 12 on the RTL; netlists not simulated | 019 | met on RTL |
@@ -101,13 +100,13 @@ threads each, and sign-off sets its own. The lines of each step are printed
 as they come, prefixed with the step's name, and a failed step fails the
 run. Every step's log is printed whole at the end and kept in `build/ci/`.
 
-On a clean clone of commit 110acf1 with an empty home folder the run passed
-in 19 minutes on this 15-core machine, with other layout and simulation runs
-sharing it. A second clean run, of commit b685240 with the 384x384 workload
-and the stall run in the bench, passed in 17 minutes on a machine that ran
-little else: unit benches 3 minutes, flow 5, early check 9, and sign-off
-function checks 17. The mutants take nearly all of the function checks' time
-and set the length of the run.
+On a clean clone of commit 67a46db, with the revised working buffer and an
+empty home folder, the run passed in 34 minutes on this 15-core machine,
+which ran a layout beside it: unit benches 6 minutes, sign-off function
+checks 17 (the mutants take most of it), and the flow 17 followed by the
+early check 18. The flow and the early check set the length of the run, and
+both grew with the design's size (from 5 and 9 minutes at 88,000 cells), so
+the run is longer than the 20 minutes aimed at.
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a new clone. Each stage runs again when the content of its inputs
