@@ -76,5 +76,16 @@ routes.
 
 Not run on this layout: the sign-off command (its slack check took 89
 minutes on run 024), the gate-level bench runs, the hand-off views and
-IR drop. The scan shift simulation and the idle power check were started
-and had not finished when this record was written.
+IR drop. The idle power check was started and stopped unfinished, to leave
+the machine to the landing checks.
+
+The scan shift simulation of the final netlist passed:
+
+.. code-block:: text
+
+   scan: chain 15, 77 flops, inverting, 128 bits checked, 0 wrong
+   PASS: every chain shifts 128 bits from scan_in to scan_out
+
+It first failed to build, because the tree now uses nine clock-gate sizes
+besides ``ICGx1`` and the simulation had a model of ``ICGx1`` alone. Models
+of every size were added.

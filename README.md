@@ -51,7 +51,7 @@ that the sign-off command's slack and electrical checks have read.
 | Router violations | none | 0 | 026 | met |
 | Static IR drop, DRC, LVS, crossings | specification | not run on the revised design | | open |
 | Idle standard-cell power | at most 15% of workload | not measured on the revised design (first design 11.13%, run 017) | | open |
-| Scan shift through every chain | 16 chains | not finished on the revised design | | open |
+| Scan shift through every chain | 16 chains | 16 of 16 shift 128 bits | 026, own check | met |
 | No control output unknown after reset | four-state run | passes, frozen RTL | 019, own check | met |
 | Cells | about 50,000; specification's plan 176,000 | 187,715 synthesized | 019 | over the plan |
 | Bench runs | all pass | 12 of 12 on the RTL; netlists not simulated | 019 | met on RTL |
