@@ -2,6 +2,9 @@
 include = "signoff/keelson_ilf.limits.toml"
 design = "design.json"
 
+# Reading the RTL for the netlist comparison takes about 16 minutes at this size, past the default time-out
+patience = 6
+
 [files]
 synth = "build/synth/keelson_ilf.v"
 def = "build/final/keelson_ilf.def"
