@@ -324,3 +324,15 @@ something, a record named after its number and subject.
      - 0 router markers
      - 38,411 um2
      - `026_frozen_layout.rst <026_frozen_layout.rst>`__
+   * - 027
+     - 2026-12-21
+     - Clock gates copied by 60 and 100 um register groups, and the trunk
+       on M6 and M7, from the placed database of run 026: insertion delay
+       382.6 and 426.6 ps at SS, no gain (figures of the 60 um copies)
+     - -0.8 ps (est.)
+     - -0.9 ps (est.)
+     - +10.3 ps at FF (est.)
+     - 0
+     - 0 router markers
+     - 37,226 um2
+     - `027_clock_insertion.rst <027_clock_insertion.rst>`__
