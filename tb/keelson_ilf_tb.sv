@@ -26,6 +26,9 @@ module keelson_ilf_tb;
   localparam longint RUN_LIMIT = 1500000;
   localparam longint SILENCE_LIMIT = 100000;
 
+  // longest period between the completions of two CTUs in the workload run, in clk cycles
+  localparam longint CTU_PERIOD_LIMIT = 4000;
+
   // APB clock, the core reset sweep and the latest completion of an answered access, in pclk cycles into the reset
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int SWEEP_LAST_DELAY = 30;
@@ -838,6 +841,11 @@ module keelson_ilf_tb;
         longest = period;
         longest_ctu = i;
       end
+
+      // Check each period against the target, not only the mean
+      if (period > CTU_PERIOD_LIMIT)
+        fail($sformatf("workload: CTU %0d took %0d cycles after the CTU before it, more than the %0d of the target", i,
+                       period, CTU_PERIOD_LIMIT));
     end
     intervals = longint'(ctu_done_cycle.size()) - 1;
     total = ctu_done_cycle[intervals] - ctu_done_cycle[0];
