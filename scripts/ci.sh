@@ -43,23 +43,26 @@ not_run() {
 }
 
 # Run three chains side by side, each within a pinned thread count: the unit benches on four threads (two
-# builds of two), sign-off's function checks on their own, and the flow on four followed by the early check of
-# the placed design, which needs the flow's DEF.
+# builds of two), sign-off's function checks on their own, and the flow on four to placement. The floorplan
+# check with equivalence and the early check of the placed DEF then run beside each other.
 export UNIT_JOBS=2 UNIT_THREADS=2
 start=$SECONDS
 step unit scripts/unit_benches.sh &
 step signoff-function signoff_step function --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" &
 {
-  if step flow make --no-print-directory ci-flow; then
-    step signoff-early signoff_step early --early build/place/keelson_ilf.def
+  if step flow make --no-print-directory synth place; then
+    step flow-checks make --no-print-directory check-floorplan equiv &
+    step signoff-early signoff_step early --early build/place/keelson_ilf.def &
+    wait
   else
+    not_run flow-checks "the flow did not finish, so there is no placed design"
     not_run signoff-early "the flow did not finish, so there is no placed DEF"
   fi
 } &
 wait
 
 # Print each step's log whole, then the verdicts
-steps="unit signoff-function flow signoff-early"
+steps="unit signoff-function flow flow-checks signoff-early"
 for name in $steps; do
   echo
   echo "ci: log of step $name ($logs/$name.log)"
