@@ -94,19 +94,19 @@ tool.
 The test command is `make ci`. It runs three chains of steps side by side.
 The first builds and runs the unit benches, two at a time. The second runs
 the sign-off function checks with coverage and mutants. The third runs the
-flow through placement with the floorplan check and equivalence, and then
+flow through placement, and then the floorplan check with equivalence beside
 the early check of the placed DEF. The unit benches and the flow use four
 threads each, and sign-off sets its own. The lines of each step are printed
 as they come, prefixed with the step's name, and a failed step fails the
 run. Every step's log is printed whole at the end and kept in `build/ci/`.
 
-On a clean clone of commit 67a46db, with the revised working buffer and an
-empty home folder, the run passed in 34 minutes on this 15-core machine,
-which ran a layout beside it: unit benches 6 minutes, sign-off function
-checks 17 (the mutants take most of it), and the flow 17 followed by the
-early check 18. The flow and the early check set the length of the run, and
-both grew with the design's size (from 5 and 9 minutes at 88,000 cells), so
-the run is longer than the 20 minutes aimed at.
+On a clean clone of commit 7e8369d with an empty home folder, the run passed
+in 25.5 minutes on this 15-core machine, which ran the sign-off command's
+timing checks and the idle power check beside it: unit benches 5 minutes,
+sign-off function checks 15 (the mutants take most of it), the flow 8, then
+the floorplan check with equivalence 7 and the early check 18. The early
+check of the placed DEF sets the length of the run, so the run is still
+longer than the 20 minutes aimed at.
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a new clone. Each stage runs again when the content of its inputs
