@@ -200,19 +200,25 @@ The idle figure holds only if the sources keep ``rec_data`` and
 reconstruction stage and parser do when they leave their outputs as they
 are. Data that changes on idle inputs switches the input buffers and hold
 buffers of the 208 data inputs, and the logic ahead of their first
-registers, before any register can ignore it. The table gives both cases on
-the final layout of run 012, against the same workload figure of 19.35 mW.
+registers, before any register can ignore it. The table gives the held case
+on the final layout of the frozen RTL and both cases on the first design's
+layout. The random case was not measured on the frozen RTL.
 
-=====================================  ===============  ==============  =====
-Data inputs while valid is 0           Idle cell power  Share           Run
-=====================================  ===============  ==============  =====
-Held still (the idle check's setting)  2.18 mW          11.26%, met     013
-Random data every cycle                3.99 mW          20.63%, missed  014
-=====================================  ===============  ==============  =====
+=====================================  ================  ===============  ==============  =====
+Data inputs while valid is 0           Design            Idle cell power  Share           Run
+=====================================  ================  ===============  ==============  =====
+Held still (the idle check's setting)  Frozen RTL        4.82 mW          8.11%, met      028
+Held still (the idle check's setting)  First design      2.18 mW          11.26%, met     013
+Random data every cycle                First design      3.99 mW          20.63%, missed  014
+=====================================  ================  ===============  ==============  =====
 
-If your sources can't hold their data while valid is 0, the block misses the
-specification's idle limit. The activity testbench chooses the case with
-``+idle_inputs=held``, its default, or ``+idle_inputs=random``.
+The frozen RTL's workload figure is 59.40 mW of standard-cell power, against
+19.35 mW for the first design, which filtered a CTU in 8,823 cycles.
+
+If your sources can't hold their data while valid is 0, the first design
+missed the specification's idle limit, and the frozen RTL may miss it too.
+The activity testbench chooses the case with ``+idle_inputs=held``, its
+default, or ``+idle_inputs=random``.
 
 The SRAMs are the kit's abstract models with a typical view only, so every
 power and timing figure that involves them is an estimate.
@@ -231,9 +237,9 @@ Core outline                       53% at 1.6:1                        479.52 x 
 Cycles per CTU, worst-case coding  4,000 or fewer                      3,680, longest 3,971 (run 019)
 ``clk`` insertion delay            350 ps or less, every corner        376.8 ps at SS, not met (run 026)
 Clock skew, flops and SRAM pins    80 ps or less, every corner         68.9 ps at SS (run 026)
-Cell power, workload               No limit                            19.4 mW of 172.0 mW (run 013)
-Idle cell power, data held         15% of the workload figure or less  11.26%, 2.18 of 19.35 mW (run 013)
-Idle cell power, random data       15% of the workload figure or less  20.63%, 3.99 of 19.35 mW (run 014)
+Cell power, workload               No limit                            59.4 mW (run 028)
+Idle cell power, data held         15% of the workload figure or less  8.11%, 4.82 of 59.40 mW (run 028)
+Idle cell power, random data       15% of the workload figure or less  not measured (first design 20.63%)
 Static IR drop                     3% of each rail or less             2.31% VDD, 2.16% VSS (run 013)
 =================================  ==================================  ===================================
 

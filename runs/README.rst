@@ -3,8 +3,9 @@ Runs
 
 The table lists the numbered runs of the design in the order in which they
 were made. ``signoff.csv`` holds the main figures of the last whole sign-off
-run, written by the sign-off command's ``--record`` option in run 013, and
-is not edited by hand. A run that decided something, or failed, has a record beside this
+run, written by the sign-off command's ``--record`` option in run 013 on the
+first design, and is not edited by hand. No whole run has finished on the
+frozen RTL (run 028). A run that decided something, or failed, has a record beside this
 file with its lines, its diagnosis and what followed.
 
 The SRAMs have abstract models with a typical view only, so every setup and
@@ -336,3 +337,15 @@ something, a record named after its number and subject.
      - 0 router markers
      - 37,226 um2
      - `027_clock_insertion.rst <027_clock_insertion.rst>`__
+   * - 028
+     - 2026-12-21
+     - Sign-off command's checks of the layout of run 026, by group, since
+       whole runs ran out of memory: slack, electrical, LVS, grid and the
+       rest pass, the RTL comparison did not finish
+     - +3.1 ps (est.)
+     - 0 ps (est.)
+     - +2.9 ps at FF (est.)
+     - 0
+     - see record
+     - 38,411 um2
+     - `028_signoff_by_group.rst <028_signoff_by_group.rst>`__

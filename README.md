@@ -11,12 +11,18 @@ and 20 SRAMs.
 **The design is not signed off.** The RTL of the revised working buffer, with
 two unit workspaces and the input, passes and SAO of three units in flight,
 is frozen at commit 0671532 (run 019). Its workload run takes 3,680 cycles a
-CTU, against the target of 4,000, and all twelve bench runs, coverage and the
-mutant check pass. Its layout reaches GDS with -0.2 ps of setup at SS and
-+14.2 ps of hold at FF in the router's timing, and skew within its limit,
-but the clock insertion delay at SS is 376.8 ps against 350 (run 026). No
-sign-off run has been made on that layout yet. The open items stand in
-`signoff/pending`.
+CTU, the longest 3,971, against the target of 4,000, and the bench fails on
+any single CTU over the target. Its layout (run 026) passes every sign-off
+check that finished on it, by group (run 028): slack in both modes at every
+corner, with +3.1 ps of setup at SS and +2.9 ps of hold at FF. No whole
+sign-off run has finished, because at 271,479 cells the command's netlist
+comparison with the RTL (`rtl`) holds about 29 GB and runs for over an hour,
+and this machine's 47 GB do not hold it beside the other checks. The clock
+insertion delay at SS is 376.8 ps against 350 after four attempts (runs 020,
+021 and 027). The clock, constraint and exception checks on the layout, its
+routing, IR drop, macro and DRC checks, and the bench runs on the netlists
+were still running when run 028 was recorded, so their results are unknown.
+The open items stand in `signoff/pending`.
 
 ![Layout](doc/images/layout.png)
 
@@ -30,34 +36,34 @@ core is 479.52 x 300.24 um. `make doc-picture` draws it from the final DEF.
 
 Figures come from the runs named in the Run column (`runs/README.rst`).
 Timing and power figures rest on the SRAMs' typical-only views and are
-estimates. Run 026 is the layout of the frozen RTL. Run 024 is the layout
-of commit a307c6f, before the last two RTL fixes, and is the latest layout
-that the sign-off command's slack and electrical checks have read.
+estimates. Run 026 is the layout of the frozen RTL, and run 028 holds the
+sign-off command's checks of that layout, run by group.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | CTU period, worst-case workload | at most 4,000 cycles | 3,680 cycles, longest 3,971 (384x384) | bench, 019 | met |
-| Setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | -0.2 ps func, +197.9 ps shift (router); +1.6 ps func in sign-off on run 024 | 026, 024 | not signed off |
-| Hold at FF, func and shift | slack >= 0 | +14.2 ps (router); -3.0 ps on 4 ends in sign-off on run 024 | 026, 024 | not signed off |
+| Setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | +3.1 ps func, +214.8 ps shift | 028 | met |
+| Hold at FF, func and shift | slack >= 0 | +2.9 ps | 028 | met |
 | Placed setup at SS | within 5% of the period (-50 ps) | -6.2 ps | 019 | met |
 | Clock skew over flops and macro clock pins | at most 80 ps | 68.9 ps at SS, 54.7 ps at FF | 026, own check | met |
-| Clock insertion delay | at most 350 ps | 376.8 ps at SS, 257.7 ps at FF | 026, own check | missed at SS |
+| Clock insertion delay | at most 350 ps | 376.8 ps at SS, 257.7 ps at FF | 026, 027, own check | missed at SS after four attempts |
 | Starting utilization, aspect ratio | 53%, 1.6:1 | 52.96%, 479.52 x 300.24 um | 019 | met |
-| Electrical limits | specification | 13 of 13 electrical items pass | 024 | met on run 024 |
-| Port budgets, constraints, clock checks | specification | not finished on run 024, not run on 026 | | open |
+| Electrical limits | specification | 13 of 13 items pass | 028 | met |
+| Port budgets, constraints, clock checks | specification | not finished on the layout; the early check of the placed design passes its constraint items | 028, CI | open |
 | Pin sides, macro orientation, layers, chains | plan | every item passes | 019, floorplan check | met |
 | SLVT share of cells | at most 35% | 23.04% | 026, own check | met |
 | Hold buffers | under 10% of cell area | 9.35% of cell area | 026, own check | met |
 | Router violations | none | 0 | 026 | met |
-| Static IR drop, DRC, LVS, crossings | specification | not run on the revised design | | open |
-| Idle standard-cell power | at most 15% of workload | not measured on the revised design (first design 11.13%, run 017) | | open |
+| Placement, power grid, LVS, crossings | specification | every item passes | 028 | met |
+| Static IR drop, routing, DRC, macros | specification | not finished | 028 | open |
+| Idle standard-cell power | at most 15% of workload | 8.11% (4.82 of 59.40 mW, data inputs held) | 028, own check | met |
 | Scan shift through every chain | 16 chains | 16 of 16 shift 128 bits | 026, own check | met |
 | No control output unknown after reset | four-state run | passes, frozen RTL | 019, own check | met |
 | Cells | about 50,000; specification's plan 176,000 | 187,715 synthesized | 019 | over the plan |
-| Bench runs | all pass | 12 of 12 on the RTL; netlists not simulated | 019 | met on RTL |
-| Placed netlist against the RTL | proved | equivalent | 019 | met |
-| Coverage | 90% of lines and branches | 99.71% of lines, 99.45% of branches | 019 | met |
-| Mutants | 85% overall, 70% control | 27 of 30 (90%), control 17 of 20 (85%) | 019 | met |
+| Bench runs | all pass | 16 of 16 bench items on the RTL; the netlist runs did not finish | 028 | met on RTL |
+| Final netlist against the RTL | proved | equal to the synthesized netlist (sign-off); the placed netlist proved equal to the RTL; the command's RTL comparison did not finish | 028, 019 | open |
+| Coverage | 90% of lines and branches | 99.71% of lines, 99.45% of branches | 028 | met |
+| Mutants | 85% overall, 70% control | 27 of 30 (90%), control 18 of 20 (90%) | 028 | met |
 
 ## Layout of the repository
 
