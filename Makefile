@@ -180,9 +180,16 @@ unit:
 # Target checks that sign-off does not make
 include scripts/checks.mk
 
+# The synthesized netlist proved against the RTL. With sign-off's proof of the final netlist against the
+# synthesized one, it stands in for sign-off's comparison of the final netlist with the RTL (signoff/pending).
+.PHONY: equiv-synth
+equiv-synth: | $(SYNTH_DONE)
+	$(call run_stage,equiv_synth,build/equiv_synth$(VARIANT),env TOP=$(TOP) EQUIV_DIR=build/equiv_synth$(VARIANT) RTL_FILES="$(RTL_FILES)" TOP_PARAMETERS="$(TOP_PARAMETERS)" NETLIST=$(SYNTH_DIR)/$(TOP).v SYNTH_DIR=$(SYNTH_DIR) $(PROVE_EQUIVALENCE))
+	@tail -3 build/equiv_synth$(VARIANT)/equiv_synth.log
+
 # Whole sign-off: rebuild to GDS and the hand-off views, run the sign-off command, then the project's own
 # target checks on the final layout
 .PHONY: signoff
 signoff: handoff
 	-signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory check-floorplan check-vt check-hold check-clock scan-sim four-state idle-power
+	$(MAKE) --no-print-directory check-floorplan equiv-synth check-vt check-hold check-clock scan-sim four-state idle-power
