@@ -200,14 +200,14 @@ The idle figure holds only if the sources keep ``rec_data`` and
 reconstruction stage and parser do when they leave their outputs as they
 are. Data that changes on idle inputs switches the input buffers and hold
 buffers of the 208 data inputs, and the logic ahead of their first
-registers, before any register can ignore it. The table gives the held case
-on the final layout of the frozen RTL and both cases on the first design's
-layout. The random case was not measured on the frozen RTL.
+registers, before any register can ignore it. The table gives both cases
+on the final layout of the frozen RTL and on the first design's layout.
 
 =====================================  ================  ===============  ==============  =====
 Data inputs while valid is 0           Design            Idle cell power  Share           Run
 =====================================  ================  ===============  ==============  =====
 Held still (the idle check's setting)  Frozen RTL        4.82 mW          8.11%, met      028
+Random data every cycle                Frozen RTL        6.53 mW          10.99%, met     029
 Held still (the idle check's setting)  First design      2.18 mW          11.26%, met     013
 Random data every cycle                First design      3.99 mW          20.63%, missed  014
 =====================================  ================  ===============  ==============  =====
@@ -215,8 +215,8 @@ Random data every cycle                First design      3.99 mW          20.63%
 The frozen RTL's workload figure is 59.40 mW of standard-cell power, against
 19.35 mW for the first design, which filtered a CTU in 8,823 cycles.
 
-If your sources can't hold their data while valid is 0, the first design
-missed the specification's idle limit, and the frozen RTL may miss it too.
+The frozen RTL meets the specification's idle limit in both cases. The
+first design met it only with the data held.
 The activity testbench chooses the case with ``+idle_inputs=held``, its
 default, or ``+idle_inputs=random``.
 
@@ -239,8 +239,8 @@ Cycles per CTU, worst-case coding  4,000 or fewer                      3,680, lo
 Clock skew, flops and SRAM pins    80 ps or less, every corner         68.9 ps at SS (run 026)
 Cell power, workload               No limit                            59.4 mW (run 028)
 Idle cell power, data held         15% of the workload figure or less  8.11%, 4.82 of 59.40 mW (run 028)
-Idle cell power, random data       15% of the workload figure or less  not measured (first design 20.63%)
-Static IR drop                     3% of each rail or less             2.31% VDD, 2.16% VSS (run 013)
+Idle cell power, random data       15% of the workload figure or less  10.99%, 6.53 of 59.40 mW (run 029)
+Static IR drop                     3% of each rail or less             2.08% VDD, 2.10% VSS (run 029)
 =================================  ==================================  ===================================
 
 Hand-off views

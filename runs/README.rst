@@ -349,3 +349,17 @@ something, a record named after its number and subject.
      - see record
      - 38,411 um2
      - `028_signoff_by_group.rst <028_signoff_by_group.rst>`__
+   * - 029
+     - 2026-12-22
+     - The remaining sign-off checks of the layout of run 026, by group:
+       DRC, gatesim, IR drop, power and macros pass; the RTL comparison
+       ends and fails 30 registers behind a field it leaves unpaired, and
+       the synthesized netlist is proved equal to the RTL in its place; the
+       routing rule check stopped for memory after 578 markers
+     - +3.1 ps (est.)
+     - 0 ps (est.)
+     - +2.9 ps at FF (est.)
+     - 0
+     - see record
+     - 38,411 um2
+     - `029_signoff_remaining.rst <029_signoff_remaining.rst>`__

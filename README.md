@@ -12,17 +12,23 @@ and 20 SRAMs.
 two unit workspaces and the input, passes and SAO of three units in flight,
 is frozen at commit 0671532 (run 019). Its workload run takes 3,680 cycles a
 CTU, the longest 3,971, against the target of 4,000, and the bench fails on
-any single CTU over the target. Its layout (run 026) passes every sign-off
-check that finished on it, by group (run 028): slack in both modes at every
-corner, with +3.1 ps of setup at SS and +2.9 ps of hold at FF. No whole
-sign-off run has finished, because at 271,479 cells the command's netlist
-comparison with the RTL (`rtl`) holds about 29 GB and runs for over an hour,
-and this machine's 47 GB do not hold it beside the other checks. The clock
-insertion delay at SS is 376.8 ps against 350 after four attempts (runs 020,
-021 and 027). The clock, constraint and exception checks on the layout, its
-routing, IR drop, macro and DRC checks, and the bench runs on the netlists
-were still running when run 028 was recorded, so their results are unknown.
-The open items stand in `signoff/pending`.
+any single CTU over the target. Its layout (run 026) was judged by the
+sign-off command group by group (runs 028 and 029), since whole runs ran
+out of this machine's memory (run 028). Slack passes in both modes at every
+corner (+3.1 ps of setup at SS, +2.9 ps of hold at FF), and so do DRC, LVS,
+IR drop, power, the bench on the synthesized and final netlists, and the
+other checks listed below.
+The routing check's rule item stopped for lack of memory on one strip, and
+the strips it had checked hold 578 markers of the LEF rules where the router
+counted none, so routing stays open. The clock, constraint and exception
+checks on the layout had not finished when run 029 was recorded.
+The command's comparison of the final netlist with the RTL (`rtl`) ran to
+its end in 102 minutes and fails 30 registers that read a field of
+the scheduler's unit registers which it leaves unpaired; in its place the
+project proves the synthesized netlist equal to the RTL, and the command
+proves the final netlist equal to the synthesized one. The clock insertion
+delay at SS is 376.8 ps against 350 after four attempts (runs 020, 021 and
+027). The open items stand in `signoff/pending`.
 
 ![Layout](doc/images/layout.png)
 
@@ -36,8 +42,8 @@ core is 479.52 x 300.24 um. `make doc-picture` draws it from the final DEF.
 
 Figures come from the runs named in the Run column (`runs/README.rst`).
 Timing and power figures rest on the SRAMs' typical-only views and are
-estimates. Run 026 is the layout of the frozen RTL, and run 028 holds the
-sign-off command's checks of that layout, run by group.
+estimates. Run 026 is the layout of the frozen RTL, and runs 028 and 029 hold
+the sign-off command's checks of that layout, run by group.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -55,13 +61,16 @@ sign-off command's checks of that layout, run by group.
 | Hold buffers | under 10% of cell area | 9.35% of cell area | 026, own check | met |
 | Router violations | none | 0 | 026 | met |
 | Placement, power grid, LVS, crossings | specification | every item passes | 028 | met |
-| Static IR drop, routing, DRC, macros | specification | not finished | 028 | open |
-| Idle standard-cell power | at most 15% of workload | 8.11% (4.82 of 59.40 mW, data inputs held) | 028, own check | met |
+| Static IR drop | at most 3% of each rail | 2.08% VDD, 2.10% VSS | 029 | met |
+| DRC, macros | specification | no marker outside the rules that stock blocks break, on 304 of 1,519 windows; 19 of 19 macro items | 029 | met |
+| Routing | LEF rules, no open or short | no open or short; the rule check stopped for lack of memory on one strip, after 578 markers in the strips it checked, where the router counted none | 029 | open |
+| Workload power at TT | no limit | 212.1 mW, 152.4 of it in the SRAMs | 029 | estimate |
+| Idle standard-cell power | at most 15% of workload | 8.11% with data inputs held (4.82 of 59.40 mW), 10.99% with random data (6.53 mW) | 028, 029, own check | met |
 | Scan shift through every chain | 16 chains | 16 of 16 shift 128 bits | 026, own check | met |
 | No control output unknown after reset | four-state run | passes, frozen RTL | 019, own check | met |
 | Cells | about 50,000; specification's plan 176,000 | 187,715 synthesized | 019 | over the plan |
-| Bench runs | all pass | 16 of 16 bench items on the RTL; the netlist runs did not finish | 028 | met on RTL |
-| Final netlist against the RTL | proved | equal to the synthesized netlist (sign-off); the placed netlist proved equal to the RTL; the command's RTL comparison did not finish | 028, 019 | open |
+| Bench runs | all pass | 16 of 16 bench items on the RTL; 24 of 24 on the synthesized and final netlists | 029 | met |
+| Final netlist against the RTL | proved | the command's comparison fails 30 registers behind a field it leaves unpaired; the synthesized netlist proved equal to the RTL (`make equiv-synth`) and the final one to the synthesized (sign-off) | 029, 028 | open, stand-in passes |
 | Coverage | 90% of lines and branches | 99.71% of lines, 99.45% of branches | 028 | met |
 | Mutants | 85% overall, 70% control | 27 of 30 (90%), control 18 of 20 (90%) | 028 | met |
 
@@ -106,13 +115,13 @@ threads each, and sign-off sets its own. The lines of each step are printed
 as they come, prefixed with the step's name, and a failed step fails the
 run. Every step's log is printed whole at the end and kept in `build/ci/`.
 
-On a clean clone of commit 7e8369d with an empty home folder, the run passed
-in 25.5 minutes on this 15-core machine, which ran the sign-off command's
-timing checks and the idle power check beside it: unit benches 5 minutes,
-sign-off function checks 15 (the mutants take most of it), the flow 8, then
-the floorplan check with equivalence 7 and the early check 18. The early
-check of the placed DEF sets the length of the run, so the run is still
-longer than the 20 minutes aimed at.
+On a clean clone of commit 403843b with an empty home folder, the run passed
+in 22.8 minutes on this 15-core machine, which ran the sign-off command's
+timing checks beside it: unit benches 5 minutes, sign-off function checks
+14 (the mutants take most of it), the flow 7, then the floorplan check with
+equivalence 6 and the early check 15. The early check of the placed DEF sets
+the length of the run, so the run is still longer than the 20 minutes aimed
+at.
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a new clone. Each stage runs again when the content of its inputs
