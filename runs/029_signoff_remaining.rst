@@ -71,9 +71,9 @@ The router reported no violation at the end of routing and of the ECO stage
 windows outside the rules that stock blocks break. One of the minimum-width markers lies on an
 M5 piece 24 nm wide where a V4 and a V5 land, at (98.89, 99.97); one of the
 spacing markers lies in the 18 nm between a clock net's V5 and V6 landings
-on M6, at (12.52, 83.15). In the GDS, both spots hold a small metal patch
-that the router drew at the top level, and on M6 the patch covers exactly
-the marker's box. Which count is right was not established in this run, and
+on M6, at (12.52, 83.15). On M6 the marker's box lies inside a wire
+of the same net, which the DEF that the check reads gives as a tapered
+segment from 12.49 to 12.56 um. Which count is right was not established in this run, and
 the layout was not changed. ``signoff/pending`` lists the item as open.
 
 Idle power with random data
