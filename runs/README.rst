@@ -363,3 +363,16 @@ something, a record named after its number and subject.
      - see record
      - 38,411 um2
      - `029_signoff_remaining.rst <029_signoff_remaining.rst>`__
+   * - 030
+     - 2026-12-22
+     - The routing check of the layout of run 026 runs to its end and
+       passes; the RTL comparison gives the result of run 029, with all 30
+       failing registers traced to four unpaired bits; the constraint
+       checks run again after a memory stop
+     - +3.1 ps (est.)
+     - 0 ps (est.)
+     - +2.9 ps at FF (est.)
+     - 0
+     - see record
+     - 38,411 um2
+     - `030_signoff_routing_rtl.rst <030_signoff_routing_rtl.rst>`__

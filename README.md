@@ -18,13 +18,12 @@ out of this machine's memory (run 028). Slack passes in both modes at every
 corner (+3.1 ps of setup at SS, +2.9 ps of hold at FF), and so do DRC, LVS,
 IR drop, power, the bench on the synthesized and final netlists, and the
 other checks listed below.
-The routing check's rule item stopped for lack of memory on one strip, and
-the strips it had checked hold 578 markers of the LEF rules where the router
-counted none, so routing stays open. The clock, constraint and exception
-checks on the layout had not finished when run 029 was recorded.
-The command's comparison of the final netlist with the RTL (`rtl`) ran to
-its end in 102 minutes and fails 30 registers that read a field of
-the scheduler's unit registers which it leaves unpaired; in its place the
+The routing check passes in full: no rule violation, open or short (run
+030). The clock, constraint and exception checks on the layout had not
+finished when run 030 was recorded.
+The command's comparison of the final netlist with the RTL (`rtl`) runs to
+its end (80 to 102 minutes) and fails 30 registers, each a reader of four
+register bits that it leaves unpaired (run 030); in its place the
 project proves the synthesized netlist equal to the RTL, and the command
 proves the final netlist equal to the synthesized one. The clock insertion
 delay at SS is 376.8 ps against 350 after four attempts (runs 020, 021 and
@@ -42,7 +41,7 @@ core is 479.52 x 300.24 um. `make doc-picture` draws it from the final DEF.
 
 Figures come from the runs named in the Run column (`runs/README.rst`).
 Timing and power figures rest on the SRAMs' typical-only views and are
-estimates. Run 026 is the layout of the frozen RTL, and runs 028 and 029 hold
+estimates. Run 026 is the layout of the frozen RTL, and runs 028 to 030 hold
 the sign-off command's checks of that layout, run by group.
 
 | Target | Limit | Measured | Run | Status |
@@ -63,14 +62,14 @@ the sign-off command's checks of that layout, run by group.
 | Placement, power grid, LVS, crossings | specification | every item passes | 028 | met |
 | Static IR drop | at most 3% of each rail | 2.08% VDD, 2.10% VSS | 029 | met |
 | DRC, macros | specification | no marker outside the rules that stock blocks break, on 304 of 1,519 windows; 19 of 19 macro items | 029 | met |
-| Routing | LEF rules, no open or short | no open or short; the rule check stopped for lack of memory on one strip, after 578 markers in the strips it checked, where the router counted none | 029 | open |
+| Routing | LEF rules, no open or short | 0 rule violations, 0 opens in 289,170 signal nets, 0 shorts | 030 | met |
 | Workload power at TT | no limit | 212.1 mW, 152.4 of it in the SRAMs | 029 | estimate |
 | Idle standard-cell power | at most 15% of workload | 8.11% with data inputs held (4.82 of 59.40 mW), 10.99% with random data (6.53 mW) | 028, 029, own check | met |
 | Scan shift through every chain | 16 chains | 16 of 16 shift 128 bits | 026, own check | met |
 | No control output unknown after reset | four-state run | passes, frozen RTL | 019, own check | met |
 | Cells | about 50,000; specification's plan 176,000 | 187,715 synthesized | 019 | over the plan |
 | Bench runs | all pass | 16 of 16 bench items on the RTL; 24 of 24 on the synthesized and final netlists | 029 | met |
-| Final netlist against the RTL | proved | the command's comparison fails 30 registers behind a field it leaves unpaired; the synthesized netlist proved equal to the RTL (`make equiv-synth`) and the final one to the synthesized (sign-off) | 029, 028 | open, stand-in passes |
+| Final netlist against the RTL | proved | the command's comparison fails 30 registers, all readers of four bits it leaves unpaired; the synthesized netlist proved equal to the RTL (`make equiv-synth`) and the final one to the synthesized (sign-off) | 030, 029, 028 | open, stand-in passes |
 | Coverage | 90% of lines and branches | 99.71% of lines, 99.45% of branches | 028 | met |
 | Mutants | 85% overall, 70% control | 27 of 30 (90%), control 18 of 20 (90%) | 028 | met |
 
