@@ -90,4 +90,7 @@ group with three cores. The first attempt lost its functional SS timing
 session to the memory stop described above and was stopped. The second
 attempt ran the six timing sessions (both modes at SS, TT and FF) one after
 another, each in about 15 minutes, from 07:16 to 08:55, and then the audit
-of the functional mode at SS.
+of the functional mode at SS, which ended about an hour later, and the audit
+of the scan-shift mode at SS. The machine was shut down during that last
+audit, so the group wrote no report and gave no result. Run 031 runs the
+clock and SDC checks again on the rebuilt layout.

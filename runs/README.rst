@@ -376,3 +376,16 @@ something, a record named after its number and subject.
      - see record
      - 38,411 um2
      - `030_signoff_routing_rtl.rst <030_signoff_routing_rtl.rst>`__
+   * - 031
+     - 2026-12-22
+     - The layout of run 026 rebuilt from the committed files on a new
+       machine, with every stage figure the same; CI on a clean clone in
+       673 s; the RTL comparison with the scheduler and the pass engine
+       listed as retimed fails 8,080 registers, and the entry is not kept
+     - -0.2 ps (est.)
+     - -0.3 ps (est.)
+     - +14.2 ps at FF (est.)
+     - 0
+     - not run
+     - 38,411 um2
+     - `031_rebuild_rtl_retimed.rst <031_rebuild_rtl_retimed.rst>`__

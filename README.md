@@ -19,11 +19,14 @@ corner (+3.1 ps of setup at SS, +2.9 ps of hold at FF), and so do DRC, LVS,
 IR drop, power, the bench on the synthesized and final netlists, and the
 other checks listed below.
 The routing check passes in full: no rule violation, open or short (run
-030). The clock, constraint and exception checks on the layout had not
-finished when run 030 was recorded.
+030). The clock, SDC, constraint and exception checks have no result on the
+layout: they need about three hours, most of it in two one-thread audits,
+and neither attempt (runs 030 and 031) reached its end. The layout rebuilds
+from the committed files with every stage figure of run 026 (run 031).
 The command's comparison of the final netlist with the RTL (`rtl`) runs to
-its end (80 to 102 minutes) and fails 30 registers, each a reader of four
-register bits that it leaves unpaired (run 030); in its place the
+its end (59 to 102 minutes) and fails 30 registers, each a reader of four
+register bits that it leaves unpaired (run 030); listing the modules that
+hold those bits as retimed made it fail 8,080 (run 031). In its place the
 project proves the synthesized netlist equal to the RTL, and the command
 proves the final netlist equal to the synthesized one. The clock insertion
 delay at SS is 376.8 ps against 350 after four attempts (runs 020, 021 and
@@ -41,7 +44,7 @@ core is 479.52 x 300.24 um. `make doc-picture` draws it from the final DEF.
 
 Figures come from the runs named in the Run column (`runs/README.rst`).
 Timing and power figures rest on the SRAMs' typical-only views and are
-estimates. Run 026 is the layout of the frozen RTL, and runs 028 to 030 hold
+estimates. Run 026 is the layout of the frozen RTL, and runs 028 to 031 hold
 the sign-off command's checks of that layout, run by group.
 
 | Target | Limit | Measured | Run | Status |
@@ -54,7 +57,7 @@ the sign-off command's checks of that layout, run by group.
 | Clock insertion delay | at most 350 ps | 376.8 ps at SS, 257.7 ps at FF | 026, 027, own check | missed at SS after four attempts |
 | Starting utilization, aspect ratio | 53%, 1.6:1 | 52.96%, 479.52 x 300.24 um | 019 | met |
 | Electrical limits | specification | 13 of 13 items pass | 028 | met |
-| Port budgets, constraints, clock checks | specification | not finished on the layout; the early check of the placed design passes its constraint items | 028, CI | open |
+| Port budgets, constraints, clock checks | specification | no result on the layout: two attempts did not reach their end; the early check of the placed design passes its constraint items | 030, 031, CI | open |
 | Pin sides, macro orientation, layers, chains | plan | every item passes | 019, floorplan check | met |
 | SLVT share of cells | at most 35% | 23.04% | 026, own check | met |
 | Hold buffers | under 10% of cell area | 9.35% of cell area | 026, own check | met |
@@ -69,7 +72,7 @@ the sign-off command's checks of that layout, run by group.
 | No control output unknown after reset | four-state run | passes, frozen RTL | 019, own check | met |
 | Cells | about 50,000; specification's plan 176,000 | 187,715 synthesized | 019 | over the plan |
 | Bench runs | all pass | 16 of 16 bench items on the RTL; 24 of 24 on the synthesized and final netlists | 029 | met |
-| Final netlist against the RTL | proved | the command's comparison fails 30 registers, all readers of four bits it leaves unpaired; the synthesized netlist proved equal to the RTL (`make equiv-synth`) and the final one to the synthesized (sign-off) | 030, 029, 028 | open, stand-in passes |
+| Final netlist against the RTL | proved | the command's comparison fails 30 registers, all readers of four bits it leaves unpaired (8,080 with their modules listed as retimed); the synthesized netlist proved equal to the RTL (`make equiv-synth`) and the final one to the synthesized (sign-off) | 030, 031, 029, 028 | open, stand-in passes |
 | Coverage | 90% of lines and branches | 99.71% of lines, 99.45% of branches | 028 | met |
 | Mutants | 85% overall, 70% control | 27 of 30 (90%), control 18 of 20 (90%) | 028 | met |
 
@@ -114,13 +117,14 @@ threads each, and sign-off sets its own. The lines of each step are printed
 as they come, prefixed with the step's name, and a failed step fails the
 run. Every step's log is printed whole at the end and kept in `build/ci/`.
 
-On a clean clone of commit 403843b with an empty home folder, the run passed
-in 22.8 minutes on this 15-core machine, which ran the sign-off command's
-timing checks beside it: unit benches 5 minutes, sign-off function checks
-14 (the mutants take most of it), the flow 7, then the floorplan check with
-equivalence 6 and the early check 15. The early check of the placed DEF sets
-the length of the run, so the run is still longer than the 20 minutes aimed
-at.
+On a clean clone of commit 045c16b with an empty home folder, the run passed
+in 11.2 minutes (673 s) on this 15-core machine beside the layout rebuild
+of run 031: unit benches 141 s, sign-off function checks 558 s (the mutants
+take most of it), the flow 183 s, then the floorplan check with equivalence
+189 s beside the early check of the placed DEF, 490 s. The sign-off function
+checks and the flow with its early check are the two long chains. On a clean
+clone of commit 403843b, beside the sign-off command's timing checks, the
+same run took 22.8 minutes.
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a new clone. Each stage runs again when the content of its inputs
