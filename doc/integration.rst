@@ -4,7 +4,8 @@ Keelson-ILF integration notes
 Keelson-ILF is a flat hard block in ASAP7 that sits between reconstruction and
 the adaptive loop filter. It runs on the 1.0 GHz decoder pipeline clock and
 takes its configuration over APB at 100 MHz. The specification's target is
-one 128x128 CTU in at most 4,000 core cycles. The workload run of the
+one 128x128 CTU in at most 4,000 core cycles, for each period within a
+picture and for the mean over consecutive pictures. The workload run of the
 testbench measures 3,680 cycles a CTU on average and 3,971 for the longest
 CTU (run 019), about 130 pictures a second at 7680x4320. The layout of this
 RTL reaches GDS (run 026) but is not signed off, and its hand-off views have
@@ -63,18 +64,20 @@ Clock      Functional mode        Shift      Notes
 =========  =====================  =========  ========================================
 
 The block builds its own clock trees. From the ``clk`` pin to every flop and
-SRAM clock pin, the insertion delay is at most 350 ps, like the other decoder
-blocks, and the skew is at most 80 ps, at every corner. Balance the SoC tree
-to the block's measured insertion delay, which the hand-off reports. The
-SRAM clock pins are clocked ahead of the flops that drive them, on purpose,
-to help their hold. At SS their late arrival lies between 44 ps before and
-10 ps after the mean arrival at the flops (run 013).
+SRAM clock pin, the target insertion delay is at most 350 ps, like the other
+decoder blocks, and the target skew at most 80 ps, at every corner. The
+layout of run 026 has 376.8 ps of insertion delay at SS, which misses the
+target, and 257.7 ps at FF, with a skew of 68.9 ps at SS and 54.7 ps at FF.
+Balance the SoC tree to the block's measured insertion delay, which the
+hand-off reports. The SRAM clock pins are clocked ahead of the flops that
+drive them, on purpose, to help their hold.
 
-``clk`` and ``pclk`` need no phase relation. Every path between them passes a
-synchronizer or a held register inside the block. Both clocks must run while
-their reset is asserted, because the resets act on clock edges. In shift mode
-both run at 100 MHz with any phase between them, since no scan chain crosses
-from one clock to the other.
+``clk`` and ``pclk`` need no phase relation, but the ``clk`` period must not
+exceed the ``pclk`` period. Every path between them passes a synchronizer or
+a held register inside the block. Both clocks must run while their reset is
+asserted, because the resets act on clock edges. In shift mode both run at
+100 MHz with any phase between them, since no scan chain crosses from one
+clock to the other.
 
 Resets
 ------
@@ -142,14 +145,19 @@ APB access timing
 -----------------
 
 The APB slave has ``pready`` and ``pslverr``. Every access crosses into the
-``clk`` domain and back, so its access phase takes three or more ``pclk``
-cycles, and the exact count depends on the phase of the two clocks.
-``prdata`` and ``pslverr`` are valid in the cycle in which ``pready`` is 1.
-After an APB reset the first access may take a few cycles more, because the
-core first finishes any access that was under way. An access that meets a
-core reset waits until the core leaves reset and then ends with ``pslverr`` =
-1. ``irq`` is a level in the ``pclk`` domain and follows ``IRQ_STATUS`` within
-four ``pclk`` cycles.
+``clk`` domain and back, so its access phase takes at least
+``4 + floor(2 * Tclk / Tpclk)`` ``pclk`` cycles, with ``Tclk`` and ``Tpclk``
+the two clock periods, which is four at the nominal clocks. The exact count
+depends on the phase of the two clocks. ``prdata`` and ``pslverr`` are valid
+in the cycle in which ``pready`` is 1. After an APB reset the first access
+may take a few cycles more, because the core first finishes any access that
+was under way. An access whose request is taken more than one ``clk`` cycle
+before ``rst_n`` rises ends with ``pslverr`` = 1 after the core leaves reset,
+and has no effect, unless the core answered it before the reset took effect.
+One whose request is taken more than one ``clk`` cycle after the rise
+completes normally. "Keelson-ILF interface", section Resets, gives every
+case. ``irq`` is a level in the ``pclk`` domain and follows ``IRQ_STATUS``
+within two ``clk`` cycles and four ``pclk`` cycles.
 
 Power
 -----

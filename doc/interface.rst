@@ -150,7 +150,8 @@ Each 31-bit SAO parameter set is laid out as follows.
 Bits     Field            Meaning
 =======  ===============  =================================================
 1:0      ``type``         0 and 3: not applied, 1: band offset, 2: edge offset
-6:2      ``position``     Band position (band offset) or, in bits 3:2, edge class
+6:2      ``position``     Band position (band offset) or, in bits 3:2, edge class.
+                          For edge offset, bits 6:4 are ignored.
 12:7     ``offset0``      Two's complement, -31 to 31
 18:13    ``offset1``
 24:19    ``offset2``
@@ -258,7 +259,8 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses; ``paddr[1:0]`` is ignored.
-Every register is in the ``clk`` domain.
+Every register is in the ``clk`` domain. Bits that no field names read as 0,
+and writes to them are ignored.
 
 =======  ======================  ====  ============  ===================================
 Offset   Name                    Type  Reset         Fields
@@ -277,7 +279,10 @@ Offset   Name                    Type  Reset         Fields
 0x02C    ``VB_Y0``               RW    0             12:0 luma y of a horizontal virtual boundary
 0x030    ``VB_Y1``               RW    0
 0x034    ``VB_Y2``               RW    0
-0x038    ``CTU_COUNT``           RO    0             CTUs of the current picture whose output is complete
+0x038    ``CTU_COUNT``           RO    0             CTUs of the picture being output whose
+                                                     output is complete. It keeps the last
+                                                     picture's count until the first CTU of
+                                                     the next picture completes.
 0x03C    ``PICTURE_COUNT``       RO    0             Pictures completed since reset, wrapping
 0x100    ``CB_QP_TABLE[0..15]``  RW    identity      Four entries a word
 0x140    ``CR_QP_TABLE[0..15]``  RW    identity      Four entries a word
@@ -288,12 +293,13 @@ Entry ``i`` of a chroma QP table is the chroma QP for the index ``qPi`` =
 the word at offset ``4*(i/4)``, as a 7-bit two's complement value from -12 to
 63. Its reset value is ``i``.
 
-``BUSY`` is set when the first coding beat of a picture is accepted and
-cleared when the last output beat of the picture has transferred, when
-``PICTURE_DONE`` is set. ``HEADER_MISMATCH`` is set when a header's
-``ctu_x``, ``ctu_y``, ``end_of_row`` or ``end_of_picture`` differs from the
-position that the configured picture size gives. The block then goes on with
-the position that it computed. ``irq`` is high while any bit of
+``BUSY`` is 1 while any picture is in flight, from the first coding beat of
+a picture until the last output beat of the last picture accepted.
+``HEADER_MISMATCH`` is set when a header's ``ctu_x``, ``ctu_y``,
+``end_of_row`` or ``end_of_picture`` differs from the position that the
+configured picture size gives. It is set before the first output beat of the
+CTU whose header differs. The block then goes on with the position that it
+computed. ``irq`` is high while any bit of
 ``IRQ_STATUS`` with its enable set is 1, and follows it within two ``clk``
 cycles and four ``pclk`` cycles.
 
@@ -319,13 +325,18 @@ Request taken, at the latest           ``3 + floor(4 * Tclk / Tpclk)`` after the
                                        of the setup phase if that is later
 Access complete, at the latest         ``5 + floor(4 * Tclk / Tpclk)`` after its
                                        request is taken
+First request after an APB reset       Taken at the latest
+                                       ``7 + 2 * floor(4 * Tclk / Tpclk)`` after
+                                       ``presetn`` rises, seven at the nominal
+                                       clocks, or at the end of the setup phase
+                                       if that is later
 =====================================  =========================================
 
 A write changes a register no earlier than two ``clk`` cycles after the end
 of its setup phase. ``irq`` changes on a rising edge of ``pclk``, no earlier
 than the second one after the ``clk`` edge at which ``IRQ_STATUS`` or
-``IRQ_ENABLE`` changes. ``PICTURE_DONE`` is set no earlier than the ``clk``
-edge at which the last output beat transfers.
+``IRQ_ENABLE`` changes. ``PICTURE_DONE`` is set, and ``BUSY`` cleared, at the
+``clk`` edge after the one at which the last output beat transfers.
 
 ================================================  =================================================
 Case                                              Outcome
@@ -335,7 +346,10 @@ Write to ``ID``, ``STATUS``, the counters         ``pslverr`` = 1, nothing writt
 Write to ``PIC_SIZE``, ``CHROMA_QP_OFFSET``,      ``pslverr`` = 1, nothing written, while ``BUSY``
 ``VB_*`` or a table while ``BUSY`` is 1
 Write to ``CONTROL`` while ``BUSY`` is 1          Written. Clearing ``ENABLE`` stops new input
-                                                  beats, and what was accepted still leaves
+                                                  beats. The regions of every unit whose input
+                                                  is complete still leave, and the rest of the
+                                                  picture waits, with ``BUSY`` at 1, until
+                                                  ``ENABLE`` is set again.
 ``IRQ_STATUS`` write and a new event in the       The event wins: the bit stays set
 same cycle
 ================================================  =================================================
@@ -351,13 +365,17 @@ Either reset may come while the other domain runs.
 A core reset (``rst_n``) returns every register and all processing to the
 reset state, and discards the picture in flight. While the core is in reset,
 ``rec_ready``, ``cdat_ready`` and ``flt_valid`` are 0, so no transfer
-completes, and no APB access completes. After the reset, ``ENABLE`` is 0, so
-the streams stay stalled until you set it, and the next coding beat must be
-the first header of a new picture. An APB access that starts while the core
-is in reset ends with ``pslverr`` = 1 after the core leaves reset, and has no
-effect. An access already in flight
-when the core reset comes ends the same way, unless the core had answered it
-before the reset took effect. It then completes normally, within four
+completes, and no APB access completes, except one that the core answered
+before the reset took effect. After the reset, ``ENABLE`` is 0, so the
+streams stay stalled until you set it, and the next coding beat must be the
+first header of a new picture. An APB access whose request is taken more
+than one ``clk`` cycle before ``rst_n`` rises ends with ``pslverr`` = 1 after
+the core leaves reset, and has no effect. One whose request is taken more
+than one ``clk`` cycle after the rise completes normally, and within that
+cycle either can happen. The request is taken at the end of the setup phase,
+or later as the access rules give. An access already in flight when the
+core reset comes also ends with ``pslverr`` = 1, unless the core had answered
+it before the reset took effect. It then completes normally, within four
 ``pclk`` cycles after the reset takes effect, and its write was performed
 before the registers were reset.
 
@@ -365,17 +383,17 @@ An APB reset (``presetn``) returns the APB side of the block to its reset
 state and leaves CTU processing and every register unchanged. An access in
 flight is abandoned. It may or may not have been performed. After the APB
 reset, the first access completes once the core has finished any access that
-was under way, so its ``pready`` may come a few cycles later than usual.
+was under way, so its request may be taken later than usual, as the access
+rules give.
 ``irq`` is 0 during the APB reset and follows the registers again after it.
 
 The crossing uses a four-phase request and acknowledge pair. A request that
 is high when the APB reset comes stays high until the core acknowledges it or
-is itself in reset, so an abandoned handshake always closes before the next
-one opens. A core reset clears the acknowledge only once the request has
-fallen. The address, direction and write data are held in registers of the
-APB side without a reset, and stay unchanged while the request is high. The
-crossing has been simulated with ``clk`` periods from 0.7 ns to 40 ns against
-a 10 ns ``pclk``.
+is itself in reset, and the APB side raises the next request only once it
+sees the acknowledge low. A core reset clears the acknowledge only once the
+request has fallen. The address, direction and write data are held in
+registers of the APB side without a reset, and stay unchanged while the
+request is high. The ``clk`` period must not exceed the ``pclk`` period.
 
 Test
 ----

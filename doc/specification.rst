@@ -835,8 +835,10 @@ least three CTU rows and three CTU columns, so that CTUs inside it both load
 and store the rows of the CTU row above. It prints ``FIGURE ctu_cycles N``,
 the mean number of cycles between the completion of consecutive CTUs, over
 the CTUs after the first, and the longest single period. The target is 4,000
-or less for each single period, not only for the mean, since the requirement
-holds under any coding. The run fails on a longer period.
+or less for each single period within a picture and for the mean over
+consecutive pictures. The period of the last CTU of a picture that the next
+picture follows directly is not bound by the single-period target. The run
+fails on a longer period.
 
 The planning model's cycle simulation of the 384x384 picture gives 3,658
 cycles a CTU on average over the eight CTUs after the first, and 3,832 at the

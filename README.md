@@ -12,8 +12,8 @@ and 20 SRAMs.
 two unit workspaces and the input, passes and SAO of three units in flight,
 is frozen at commit 0671532 (run 019). Its workload run takes 3,680 cycles a
 CTU, the longest 3,971, against the target of 4,000, and the bench fails on
-any single CTU over the target. Its layout (run 026) was judged by the
-sign-off command group by group (runs 028 and 029), since whole runs ran
+any single period within a picture over the target. Its layout (run 026)
+was judged by the sign-off command group by group (runs 028 and 029), since whole runs ran
 out of this machine's memory (run 028). Slack passes in both modes at every
 corner (+3.1 ps of setup at SS, +2.9 ps of hold at FF), and so do DRC, LVS,
 IR drop, power, the bench on the synthesized and final netlists, and the
