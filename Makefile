@@ -13,7 +13,7 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := rtl/ilf_pkg.sv $(filter-out rtl/ilf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-# Luma lines filtered per cycle; a setting other than the RTL's default builds in folders of its own
+# Luma lines filtered per cycle. The RTL stops at elaboration on any value but 8, the default
 LUMA_LINES ?=
 TOP_PARAMETERS := $(if $(LUMA_LINES),LUMA_LINES=$(LUMA_LINES))
 VARIANT := $(if $(LUMA_LINES),_luma$(LUMA_LINES))

@@ -100,7 +100,8 @@ of the top-level testbench, and run numbers are those of the run records.
        A 6-wide strip straddles the 8-wide tiles, so each access needs two
        tiles of one group.
      - Medium
-     - ``LUMA_LINES`` is 4 or 8.
+     - ``LUMA_LINES`` is 8. The top level and the pass engine stop at
+       elaboration on any other value.
      - Runs 001 and 002, the first synthesis at ``LUMA_LINES`` = 4 and 8,
        with 86,189 and 112,779 cells. The setting of 8 is over the
        100,000-cell ceiling, so ``LUMA_LINES`` is 4

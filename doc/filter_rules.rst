@@ -8,12 +8,6 @@ reference model and the RTL follow it. The restatement has not been checked
 against conformance bitstreams, because none are available to this project.
 It leaves out the luma-level QP offsets of ``sps_ladf_enabled_flag``, intra
 BDPCM and negative QP values, which the interface document lists as limits.
-Three further simplifications are known. The chroma QP of an edge is mapped
-from the averaged QP of the two sides, where H.266 maps each side and then
-averages. A chroma segment takes one boundary strength and QP from its first
-luma 4x4 block, where H.266 takes them every four luma lines, which differs
-only where the two halves of a segment see different blocks. A subblock edge
-four samples from a transform edge cannot be given length 1 by the record.
 
 Notation: ``Clip3(a, b, x)`` limits ``x`` to ``[a, b]``, ``Clip1(x)`` is
 ``Clip3(0, 1023, x)``, ``>>`` is an arithmetic shift, and ``pi`` and ``qi``
@@ -74,7 +68,8 @@ widths for a vertical edge and the heights for a horizontal one:
    limited to 5. A segment that is both a transform edge and an inner
    subblock edge keeps these lengths.
 2. On an inner subblock edge (``sb_edge``) that is not a transform edge,
-   both lengths are 2 if ``sb_near`` is set and 3 otherwise.
+   both lengths are 1 if ``sb_tb4`` is set (a transform edge lies four
+   samples away), else 2 if ``sb_near`` is set, and 3 otherwise.
 3. On a horizontal edge at a CTU boundary (``y`` a multiple of 128), the P
    length is limited to 3.
 
@@ -182,13 +177,16 @@ Chroma edges
 ------------
 
 Chroma edges lie on the 8x8 chroma grid: luma ``x`` or ``y`` a multiple of
-16. A chroma segment is four chroma samples, and takes its records at the
-first luma 4x4 block it covers (the top one of a vertical segment, the left
-one of a horizontal segment) and at the block across the edge from it. It is
-filtered when the Q record has ``ctb_edge`` set for that side and
-``no_filter`` clear, the Q block's CTU has ``deblock_disable`` clear, the
-segment lies inside the picture, and its ``bS`` for the plane is greater than
-0:
+16. A chroma segment is four chroma samples. In 4:2:0 each half of it, two
+chroma lines, lies beside one luma 4x4 block and takes its records there and
+at the block across the edge: the upper half of a vertical segment at the
+luma block of rows ``y`` to ``y + 3`` and the lower half at rows ``y + 4`` to
+``y + 7``, the left half of a horizontal segment at columns ``x`` to
+``x + 3`` and the right half at ``x + 4`` to ``x + 7``. Everything below is
+found for each half on its own. A half is filtered when its Q record has
+``ctb_edge`` set for that side and ``no_filter`` clear, the Q block's CTU has
+``deblock_disable`` clear, the half lies inside the picture, and its ``bS``
+for the plane is greater than 0:
 
 1. ``P`` or ``Q`` is intra: 2.
 2. ``P`` or ``Q`` has ``ciip``: 2.
@@ -196,26 +194,28 @@ segment lies inside the picture, and its ``bS`` for the plane is greater than
 4. Otherwise 0.
 
 Both lengths are 3 when the chroma transform blocks of ``P`` and ``Q`` are 8
-or more chroma samples across the edge. Otherwise both are 1, and the
-segment is filtered only if ``bS`` is 2. On a horizontal CTU boundary the P
-length is 1.
+or more chroma samples across the edge. Otherwise both are 1, and the half
+is filtered only if ``bS`` is 2. On a horizontal CTU boundary the P length
+is 1.
 
-The segment uses the chroma QP and the offsets of its plane, with
+Each side's chroma QP is its coding unit's ``qp_c`` mapped through the
+plane's chroma QP table, with the plane's offset added after the table, as
+in H.266 clause 8.7.1. The half takes the average of the two sides. With
 ``qpc_offset`` the plane's ``CHROMA_QP_OFFSET`` field and ``TABLE`` the
 plane's chroma QP table:
 
 .. code-block:: text
 
-   qp    = (P.qp_c + Q.qp_c + 1) >> 1
-   QpC   = TABLE[Clip3(0, 63, qp + qpc_offset)]
-   beta  = BETA_TABLE[Clip3(0, 63, QpC + 2 * beta_offset_div2)] * 4
-   tc    = TC_TABLE[Clip3(0, 65, QpC + 2 * (bS - 1) + 2 * tc_offset_div2)]
+   QpC(X) = Clip3(-12, 63, TABLE[X.qp_c] + qpc_offset)     for X = P, Q
+   QpC    = (QpC(P) + QpC(Q) + 1) >> 1
+   beta   = BETA_TABLE[Clip3(0, 63, QpC + 2 * beta_offset_div2)] * 4
+   tc     = TC_TABLE[Clip3(0, 65, QpC + 2 * (bS - 1) + 2 * tc_offset_div2)]
 
 Chroma decisions and filters
 ----------------------------
 
-In 4:2:0 a chroma segment is decided in two halves, lines 0 and 1 and lines
-2 and 3. When ``lenQ`` is 3, a half takes the large filter if, with its two
+Each half of a chroma segment, lines 0 and 1 or lines 2 and 3, is decided
+with its own ``beta``, ``tc`` and lengths. When ``lenQ`` is 3, a half takes the large filter if, with its two
 lines ``a`` and ``b``, ``d = dpqa + dpqb < beta``, ``dSam(a, 2*dpqa, 0)`` and
 ``dSam(b, 2*dpqb, 0)`` hold, where ``dpqk = |p2,k - 2*p1,k + p0,k| +
 |q2,k - 2*q1,k + q0,k|``. On a CTU boundary (``lenP`` = 1), ``p1`` stands in

@@ -200,7 +200,9 @@ Bits       Field                Meaning
 86:69      ``mv_l0_y``
 104:87     ``mv_l1_x``
 122:105    ``mv_l1_y``
-127:123    reserved             Zero
+123        ``sb_tb4_left``      The inner subblock edge on the left side lies 4 samples from a transform block edge
+124        ``sb_tb4_top``       The same for the top side
+127:125    reserved             Zero
 =========  ===================  ===================================================
 
 Two references are the same picture exactly when their identifiers are equal
@@ -288,8 +290,9 @@ Offset   Name                    Type  Reset         Fields
 0x140    ``CR_QP_TABLE[0..15]``  RW    identity      Four entries a word
 =======  ======================  ====  ============  ===================================
 
-Entry ``i`` of a chroma QP table is the chroma QP for the index ``qPi`` =
-``i`` (0 to 63). It lies in bits ``8*(i mod 4)+6`` down to ``8*(i mod 4)`` of
+Entry ``i`` of a chroma QP table is the chroma QP of a coding unit whose
+``qp_c`` is ``i`` (0 to 63), before the plane's ``CHROMA_QP_OFFSET`` is
+added. It lies in bits ``8*(i mod 4)+6`` down to ``8*(i mod 4)`` of
 the word at offset ``4*(i/4)``, as a 7-bit two's complement value from -12 to
 63. Its reset value is ``i``.
 

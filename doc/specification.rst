@@ -851,9 +851,11 @@ which get few free cycles during the luma passes.
 Luma lines per cycle
 --------------------
 
-``LUMA_LINES`` is the one sizing parameter, the number of luma lines that the
-filter array takes in one operation. It is 4 or 8. Values from 5 to 7 are not
-used. A luma decision holds for a four-line segment and reads lines 0 and 3,
+``LUMA_LINES`` is the number of luma lines that the filter array takes in
+one operation, and 8 is its only value. The pass engine's cells are eight
+lines, so the top level and the pass engine stop at elaboration on any other
+value. The luma filter array alone also works at 4 lines, as its unit bench
+shows. Values from 5 to 7 are not used in any case. A luma decision holds for a four-line segment and reads lines 0 and 3,
 so an operation of 5 to 7 lines splits a segment from the lines that decide
 it. A strip of 5 to 7 columns also straddles the 8-wide tiles, so that each
 access needs two tiles of one group.

@@ -168,6 +168,7 @@ package ilf_model_pkg;
     bit subblock_edge;
     bit no_filter;
     bit near;
+    bit beside_transform;
     int size_p;
     int size_q;
 
@@ -177,6 +178,7 @@ package ilf_model_pkg;
     subblock_edge = vertical ? q.sb_edge_left : q.sb_edge_top;
     no_filter = vertical ? q.no_filter_left : q.no_filter_top;
     near = vertical ? q.sb_near_left : q.sb_near_top;
+    beside_transform = vertical ? q.sb_tb4_left : q.sb_tb4_top;
     qp = (int'(p.qp_y) + int'(q.qp_y) + 1) >>> 1;
     bs = 0;
     len_p = 0;
@@ -212,7 +214,7 @@ package ilf_model_pkg;
       if (q.sb_cu)
         len_q = minimum(len_q, 5);
     end else begin
-      len_p = near ? 2 : 3;
+      len_p = beside_transform ? 1 : near ? 2 : 3;
       len_q = len_p;
     end
     if (!vertical && ctu_boundary)
@@ -224,9 +226,15 @@ package ilf_model_pkg;
     end
   endfunction
 
-  // chroma edge attributes
+  // chroma QP of one side: the plane's table, then its offset
+  function automatic int side_chroma_qp(int qp_c, int qp_offset, input int qp_table[64]);
+    return clip3(-12, 63, qp_table[clip3(0, 63, qp_c)] + qp_offset);
+  endfunction
+
+  // chroma attributes of one half segment, two chroma lines, from the records of its own luma blocks
   function automatic void chroma_edge_attr(input logic [127:0] p_rec, input logic [127:0] q_rec,
-      input bit vertical, input bit ctu_boundary, input int comp, output int bs, output int len_p, output int len_q, output int qp);
+      input bit vertical, input bit ctu_boundary, input int comp, input int qp_offset, input int qp_table[64],
+      output int bs, output int len_p, output int len_q, output int qp);
     record_t p;
     record_t q;
     bit chroma_edge;
@@ -240,7 +248,8 @@ package ilf_model_pkg;
     chroma_edge = vertical ? q.ctb_edge_left : q.ctb_edge_top;
     no_filter = vertical ? q.no_filter_left : q.no_filter_top;
     coded = (comp == 1) ? (p.cbf_cb || q.cbf_cb) : (p.cbf_cr || q.cbf_cr);
-    qp = (int'(p.qp_c) + int'(q.qp_c) + 1) >>> 1;
+    qp = (side_chroma_qp(int'(p.qp_c), qp_offset, qp_table) + side_chroma_qp(int'(q.qp_c), qp_offset, qp_table) + 1)
+        >>> 1;
     bs = 0;
     len_p = 0;
     len_q = 0;
@@ -502,12 +511,12 @@ package ilf_model_pkg;
         && absolute(p[k][0] - q[k][0]) < ((5 * tc + 1) >>> 1);
   endfunction
 
-  // one chroma segment with the samples it reads and assigns; 4:2:0 takes one decision for each pair of lines
-  function automatic void chroma_segment_taps(input int p[4][4], input int q[4][4], input int bs, input int len_p,
-      input int len_q, input int qp, input int qp_offset, input int qp_table[64], input int beta_offset_div2,
-      input int tc_offset_div2, output int po[4][4], output int qo[4][4], output logic [31:0] read_p,
-      output logic [31:0] read_q, output logic [31:0] write_p, output logic [31:0] write_q);
-    int qp_chroma;
+  // one chroma segment with the samples it reads and assigns
+  // In 4:2:0 each pair of lines is a half with its own strength, lengths and chroma QP (QpC, already mapped).
+  function automatic void chroma_segment_taps(input int p[4][4], input int q[4][4], input int bs[2],
+      input int len_p[2], input int len_q[2], input int qp[2], input int beta_offset_div2, input int tc_offset_div2,
+      output int po[4][4], output int qo[4][4], output logic [31:0] read_p, output logic [31:0] read_q,
+      output logic [31:0] write_p, output logic [31:0] write_q);
     int beta;
     int tc;
     int first;
@@ -524,21 +533,20 @@ package ilf_model_pkg;
     read_q = '0;
     write_p = '0;
     write_q = '0;
-    if (bs <= 0 || len_p <= 0 || len_q <= 0)
-      return;
-
-    // thresholds
-    qp_chroma = qp_table[clip3(0, 63, qp + qp_offset)];
-    beta = BETA_TABLE[clip3(0, 63, qp_chroma + 2 * beta_offset_div2)] * 4;
-    tc = TC_TABLE[clip3(0, 65, qp_chroma + 2 * (bs - 1) + 2 * tc_offset_div2)];
-    if (tc == 0)
-      return;
 
     for (int half = 0; half < 2; half++) begin
       first = 2 * half;
       last = first + 1;
-      use_p = len_p;
-      use_q = len_q;
+      use_p = len_p[half];
+      use_q = len_q[half];
+      if (bs[half] <= 0 || use_p <= 0 || use_q <= 0)
+        continue;
+
+      // thresholds; a zero tc leaves the half as it is
+      beta = BETA_TABLE[clip3(0, 63, qp[half] + 2 * beta_offset_div2)] * 4;
+      tc = TC_TABLE[clip3(0, 65, qp[half] + 2 * (bs[half] - 1) + 2 * tc_offset_div2)];
+      if (tc == 0)
+        continue;
 
       // large filter decision
       if (use_q == 3) begin
@@ -605,16 +613,16 @@ package ilf_model_pkg;
     end
   endfunction
 
-  function automatic void chroma_segment(input int p[4][4], input int q[4][4], input int bs, input int len_p,
-      input int len_q, input int qp, input int qp_offset, input int qp_table[64], input int beta_offset_div2,
-      input int tc_offset_div2, output int po[4][4], output int qo[4][4]);
+  function automatic void chroma_segment(input int p[4][4], input int q[4][4], input int bs[2], input int len_p[2],
+      input int len_q[2], input int qp[2], input int beta_offset_div2, input int tc_offset_div2,
+      output int po[4][4], output int qo[4][4]);
     logic [31:0] read_p;
     logic [31:0] read_q;
     logic [31:0] write_p;
     logic [31:0] write_q;
 
-    chroma_segment_taps(p, q, bs, len_p, len_q, qp, qp_offset, qp_table, beta_offset_div2, tc_offset_div2,
-        po, qo, read_p, read_q, write_p, write_q);
+    chroma_segment_taps(p, q, bs, len_p, len_q, qp, beta_offset_div2, tc_offset_div2, po, qo, read_p, read_q,
+        write_p, write_q);
   endfunction
 
   // SAO of one sample
@@ -815,6 +823,11 @@ package ilf_model_pkg;
       int len_p;
       int len_q;
       int qp;
+      int half_block;
+      int half_bs[2];
+      int half_len_p[2];
+      int half_len_q[2];
+      int half_qp[2];
       int beta_offset;
       int tc_offset;
       int p[4][8];
@@ -865,11 +878,23 @@ package ilf_model_pkg;
             continue;
           block = (scale * y / 4) * blocks_x + scale * x / 4;
           p_rec = vertical ? records[block - 1] : records[block - blocks_x];
-          if (comp == 0)
+          if (comp == 0) begin
             luma_edge_attr(p_rec, records[block], vertical, !vertical && y % CTU_SIZE == 0, bs, len_p, len_q, qp);
-          else
-            chroma_edge_attr(p_rec, records[block], vertical, !vertical && (2 * y) % CTU_SIZE == 0, comp,
-                bs, len_p, len_q, qp);
+          end else begin
+
+            // take each half of a chroma segment from its own luma block, four luma lines apart
+            for (int h = 0; h < 2; h++) begin
+              half_block = vertical ? block + h * blocks_x : block + h;
+              p_rec = vertical ? records[half_block - 1] : records[half_block - blocks_x];
+              if (comp == 1)
+                chroma_edge_attr(p_rec, records[half_block], vertical, !vertical && (2 * y) % CTU_SIZE == 0, comp,
+                    cb_qp_offset, cb_qp_table, half_bs[h], half_len_p[h], half_len_q[h], half_qp[h]);
+              else
+                chroma_edge_attr(p_rec, records[half_block], vertical, !vertical && (2 * y) % CTU_SIZE == 0, comp,
+                    cr_qp_offset, cr_qp_table, half_bs[h], half_len_p[h], half_len_q[h], half_qp[h]);
+            end
+            bs = (half_bs[0] > half_bs[1]) ? half_bs[0] : half_bs[1];
+          end
           if (bs == 0)
             continue;
 
@@ -898,12 +923,8 @@ package ilf_model_pkg;
             end
             beta_offset = (comp == 1) ? int'(header.cb_beta_offset_div2) : int'(header.cr_beta_offset_div2);
             tc_offset = (comp == 1) ? int'(header.cb_tc_offset_div2) : int'(header.cr_tc_offset_div2);
-            if (comp == 1)
-              chroma_segment_taps(cp, cq, bs, len_p, len_q, qp, cb_qp_offset, cb_qp_table, beta_offset, tc_offset,
-                  cpo, cqo, read_p, read_q, write_p, write_q);
-            else
-              chroma_segment_taps(cp, cq, bs, len_p, len_q, qp, cr_qp_offset, cr_qp_table, beta_offset, tc_offset,
-                  cpo, cqo, read_p, read_q, write_p, write_q);
+            chroma_segment_taps(cp, cq, half_bs, half_len_p, half_len_q, half_qp, beta_offset, tc_offset, cpo, cqo,
+                read_p, read_q, write_p, write_q);
             for (int l = 0; l < 4; l++) begin
               for (int i = 0; i < 4; i++) begin
                 po[l][i] = cpo[l][i];
@@ -912,7 +933,7 @@ package ilf_model_pkg;
             end
             if (write_q[2] || write_q[18])
               chroma_large_segments++;
-            else if (write_q[0])
+            else if (write_q[0] || write_q[16])
               chroma_normal_segments++;
           end
           group_reads_p[t / 4] = read_p;

@@ -10,6 +10,10 @@ module ilf_boundary_strength (
 
   input  logic [12:0]  pic_width,
   input  logic [12:0]  pic_height,
+  input  logic [4:0]   cb_qp_offset,
+  input  logic [4:0]   cr_qp_offset,
+  input  logic [447:0] cb_qp_table,
+  input  logic [447:0] cr_qp_table,
 
   output logic         hdr_valid,
   input  logic         hdr_ready,
@@ -80,8 +84,8 @@ module ilf_boundary_strength (
   // input register and the skid entry behind it
   logic in_valid;
   logic in_full;
-  logic [122:0] in_data;
-  logic [122:0] skid_data;
+  logic [124:0] in_data;
+  logic [124:0] skid_data;
   logic input_clk;
   logic skid_clk;
   logic in_load;
@@ -142,8 +146,19 @@ module ilf_boundary_strength (
   segment_t hold_h;
   logic hold_clk;
 
-  // chroma tiles of the current tile row
-  chroma_tile_t staging [0:3];
+  // chroma attributes of the current tile row, all but the lower vertical half
+  typedef struct packed {
+    logic boundary;
+    chroma_segment_t h1_second;
+    chroma_segment_t h1_first;
+    chroma_segment_t h0_second;
+    chroma_segment_t h0_first;
+    chroma_segment_t v_first;
+  } staging_t;
+
+  staging_t staging [0:3];
+  staging_t written;
+  chroma_tile_t written_tile;
   logic staging_clk;
   logic staging_write;
   logic [1:0] staging_index;
@@ -153,6 +168,8 @@ module ilf_boundary_strength (
   logic [FIFO_DEPTH-1:0] fifo_clk;
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
+  logic [2:0] write_next;
+  logic [2:0] read_next;
   logic [2:0] reserved;
   logic reserve;
   logic push;
@@ -193,6 +210,20 @@ module ilf_boundary_strength (
   neighbour_t captured;
   logic capture_clk;
 
+  // Map a coding unit's QP through a chroma QP table and add the plane's offset
+  function automatic logic [6:0] chroma_qp(input logic [447:0] qp_table, input logic [4:0] offset, input logic [5:0] qp);
+    logic [6:0] entry;
+    logic [7:0] sum;
+    entry = qp_table[7 * qp +: 7];
+    sum = {entry[6], entry} + {{3{offset[4]}}, offset};
+    if (signed'(sum) < -8'sd12) begin
+      return -7'sd12;
+    end else if (signed'(sum) > 8'sd63) begin
+      return 7'd63;
+    end
+    return sum[6:0];
+  endfunction
+
   // Convert a record into the fields a neighbour needs
   function automatic neighbour_t neighbour_of(input record_t r);
     neighbour_t n;
@@ -217,22 +248,22 @@ module ilf_boundary_strength (
     n.ciip = r.ciip;
     n.ibc = r.pred_mode == MODE_IBC;
     n.intra = r.pred_mode[0];
-    n.qp_c = r.qp_c;
+    n.qp_cr = chroma_qp(cr_qp_table, cr_qp_offset, r.qp_c);
+    n.qp_cb = chroma_qp(cb_qp_table, cb_qp_offset, r.qp_c);
     n.qp_y = r.qp_y;
     return n;
   endfunction
 
-  // Expand the chroma attributes of one plane into a slot
-  function automatic segment_t chroma_slot(input chroma_segment_t c, input logic plane);
-    segment_t s;
-    s = '0;
-    s.bs = plane ? c.bs_cr : c.bs_cb;
-    if (s.bs != 2'd0) begin
-      s.len_p = c.len_p_large ? 3'd3 : 3'd1;
-      s.len_q = c.len_q_large ? 3'd3 : 3'd1;
-      s.qp = c.qp;
+  // Take the chroma attributes of one plane, zero without filtering
+  function automatic chroma_half_t chroma_half(input chroma_segment_t c, input logic plane);
+    chroma_half_t h;
+    h = '0;
+    h.bs = plane ? c.bs_cr : c.bs_cb;
+    if (h.bs != 2'd0) begin
+      h.large_blocks = c.large_blocks;
+      h.qp = plane ? c.qp_cr : c.qp_cb;
     end
-    return s;
+    return h;
   endfunction
 
   // picture position
@@ -247,7 +278,7 @@ module ilf_boundary_strength (
   assign width_records = {1'b0, width_code, 1'b1} + 5'd1;
 
   // input handshake
-  assign incoming = record_t'({5'd0, in_data});
+  assign incoming = record_t'({3'd0, in_data});
   assign incoming_header = header0_t'({75'd0, in_data[HEADER0_BITS-1:0]});
   assign record_credit = !column[0] || (reserved != 3'(FIFO_DEPTH));
   assign take_record = (state == RECORDS) && in_valid && !hdr_valid && record_credit && !left_wait;
@@ -288,11 +319,11 @@ module ilf_boundary_strength (
   );
 
   always_ff @(posedge input_clk) begin
-    in_data <= in_full ? skid_data : cdat_data[122:0];
+    in_data <= in_full ? skid_data : cdat_data[124:0];
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= cdat_data[122:0];
+    skid_data <= cdat_data[124:0];
   end
 
   // Compare the header position a cycle after the header, against the registered picture-end flags
@@ -508,8 +539,8 @@ module ilf_boundary_strength (
     q_block <= take_record ? neighbour_of(incoming) : captured;
     left_block <= (column == 4'd0) ? captured : q_block;
     above_block <= above_next;
-    q_left <= {incoming.no_filter_left, incoming.ctb_edge_left, incoming.sb_near_left, incoming.sb_edge_left, incoming.tb_edge_left};
-    q_top <= {incoming.no_filter_top, incoming.ctb_edge_top, incoming.sb_near_top, incoming.sb_edge_top, incoming.tb_edge_top};
+    q_left <= {incoming.no_filter_left, incoming.ctb_edge_left, incoming.sb_tb4_left, incoming.sb_near_left, incoming.sb_edge_left, incoming.tb_edge_left};
+    q_top <= {incoming.no_filter_top, incoming.ctb_edge_top, incoming.sb_tb4_top, incoming.sb_near_top, incoming.sb_edge_top, incoming.tb_edge_top};
     s2_column <= column;
     s2_row <= row;
     s2_first_column <= column == 4'd0;
@@ -537,7 +568,7 @@ module ilf_boundary_strength (
     .q(q_block),
     .q_side(q_left),
     .present(!ctu_deblock_disable && (!s2_first_column || has_left)),
-    .chroma_position((s2_column[1:0] == 2'd0) && !s2_row[0]),
+    .chroma_position(s2_column[1:0] == 2'd0),
     .ctu_boundary(1'b0),
     .result(edge_v_next)
   );
@@ -549,7 +580,7 @@ module ilf_boundary_strength (
     .q(q_block),
     .q_side(q_top),
     .present(!ctu_deblock_disable && ((s2_row != 4'd0) || has_above)),
-    .chroma_position((s2_row[1:0] == 2'd0) && !s2_column[0]),
+    .chroma_position(s2_row[1:0] == 2'd0),
     .ctu_boundary((s2_row == 4'd0) && !unit_y),
     .result(edge_h_next)
   );
@@ -596,8 +627,8 @@ module ilf_boundary_strength (
     hold_h <= luma_h;
   end
 
-  // collect the chroma tiles of an even record row
-  assign staging_write = s3_valid && !s3_odd_row && !s3_column[0];
+  // collect the chroma attributes of an even record row
+  assign staging_write = s3_valid && !s3_odd_row;
   assign staging_index = s3_column[3:2];
 
   ilf_clock_gate staging_gate (
@@ -611,13 +642,25 @@ module ilf_boundary_strength (
   always_ff @(posedge staging_clk) begin
     for (int i = 0; i < 4; i++) begin
       if (staging_index == 2'(i)) begin
-        if (!s3_column[1]) begin
-          staging[i].v0 <= chroma_v;
-          staging[i].h0 <= chroma_h;
-          staging[i].h1 <= '0;
-        end else begin
-          staging[i].h1 <= chroma_h;
-        end
+        case (s3_column[1:0])
+          2'd0: begin
+            staging[i].boundary <= edge_h.ctu_boundary;
+            staging[i].v_first <= chroma_v;
+            staging[i].h0_first <= chroma_h;
+            staging[i].h0_second <= '0;
+            staging[i].h1_first <= '0;
+            staging[i].h1_second <= '0;
+          end
+          2'd1: begin
+            staging[i].h0_second <= chroma_h;
+          end
+          2'd2: begin
+            staging[i].h1_first <= chroma_h;
+          end
+          default: begin
+            staging[i].h1_second <= chroma_h;
+          end
+        endcase
       end
     end
   end
@@ -628,7 +671,7 @@ module ilf_boundary_strength (
   assign pop = attr_valid && attr_ready;
   assign reserve = (take_record && column[0]) || chroma_read;
   assign captured_tile = captured[CHROMA_TILE_BITS-1:0];
-  assign chroma_word = {chroma_slot(captured_tile.h1, plane_captured), chroma_slot(captured_tile.h0, plane_captured), 16'd0, chroma_slot(captured_tile.v0, plane_captured)};
+  assign chroma_word = {3'd0, captured_tile.boundary, chroma_half(captured_tile.h1_second, plane_captured), chroma_half(captured_tile.h1_first, plane_captured), chroma_half(captured_tile.h0_second, plane_captured), chroma_half(captured_tile.h0_first, plane_captured), chroma_half(captured_tile.v_second, plane_captured), chroma_half(captured_tile.v_first, plane_captured)};
   assign push_data = luma_push ? {luma_h, hold_h, luma_v, hold_v} : chroma_word;
 
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
@@ -649,23 +692,24 @@ module ilf_boundary_strength (
     assign fifo[i] = word;
   end
 
+  assign write_next = write_pointer + {2'd0, push};
+  assign read_next = read_pointer + {2'd0, pop};
+
+  // Register the queue's valid flag, since the sample input's ready reads it on its way to the port
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
       reserved <= 3'd0;
+      attr_valid <= 1'b0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 3'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
-      end
+      write_pointer <= write_next;
+      read_pointer <= read_next;
       reserved <= reserved + {2'd0, reserve} - {2'd0, pop};
+      attr_valid <= write_next != read_next;
     end
   end
 
-  assign attr_valid = write_pointer != read_pointer;
   assign attr_data = fifo[read_pointer[1:0]];
 
   // SRAM accesses, at most one a cycle by position
@@ -680,6 +724,10 @@ module ilf_boundary_strength (
   assign sram_ce = read_issue || write_right || write_chroma || drain_write;
   assign sram_we = write_right || write_chroma || drain_write;
 
+  // Complete a tile with the lower vertical half, whose rule stage runs as the tile is written
+  assign written = staging[s2_column[3:2]];
+  assign written_tile = {written.boundary, written.h1_second, written.h1_first, written.h0_second, written.h0_first, chroma_v, written.v_first};
+
   always_comb begin
     sram_addr = {AREA_LEFT, unit_y, 4'd0};
     sram_wdata = '0;
@@ -690,7 +738,7 @@ module ilf_boundary_strength (
       sram_wdata = SRAM_BITS'(q_block);
     end else if (write_chroma) begin
       sram_addr = {AREA_CHROMA, s2_row[3:1], s2_column[3:2]};
-      sram_wdata = SRAM_BITS'(staging[s2_column[3:2]]);
+      sram_wdata = SRAM_BITS'(written_tile);
     end else if (drain_write) begin
       sram_addr = unit_y ? {ctu_x, unit_x, step[3:0] - 4'd1} : {AREA_BOTTOM, unit_x, step[3:0] - 4'd1};
       sram_wdata = SRAM_BITS'(above_block);

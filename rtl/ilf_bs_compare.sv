@@ -57,7 +57,8 @@ module ilf_bs_compare #(
   endfunction
 
   logic [6:0] qp_y_sum;
-  logic [6:0] qp_c_sum;
+  logic [7:0] qp_cb_sum;
+  logic [7:0] qp_cr_sum;
 
   // presence of the segments
   assign result.luma_edge = (q_side.tb_edge || q_side.sb_edge) && !q_side.no_filter && present;
@@ -65,6 +66,7 @@ module ilf_bs_compare #(
   assign result.transform = q_side.tb_edge;
   assign result.subblock = q_side.sb_edge;
   assign result.sb_near = q_side.sb_near;
+  assign result.sb_tb4 = q_side.sb_tb4;
   assign result.ctu_boundary = ctu_boundary;
 
   // vector pairs, P list then Q list
@@ -83,10 +85,12 @@ module ilf_bs_compare #(
   assign result.p = block_of(p);
   assign result.q = block_of(q);
 
-  // average QPs
+  // average the luma QPs and the mapped chroma QPs
   assign qp_y_sum = {1'b0, p.qp_y} + {1'b0, q.qp_y} + 7'd1;
-  assign qp_c_sum = {1'b0, p.qp_c} + {1'b0, q.qp_c} + 7'd1;
+  assign qp_cb_sum = {p.qp_cb[6], p.qp_cb} + {q.qp_cb[6], q.qp_cb} + 8'd1;
+  assign qp_cr_sum = {p.qp_cr[6], p.qp_cr} + {q.qp_cr[6], q.qp_cr} + 8'd1;
   assign result.qp_y = qp_y_sum[6:1];
-  assign result.qp_c = qp_c_sum[6:1];
+  assign result.qp_cb = qp_cb_sum[7:1];
+  assign result.qp_cr = qp_cr_sum[7:1];
 
 endmodule

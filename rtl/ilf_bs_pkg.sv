@@ -24,7 +24,8 @@ package ilf_bs_pkg;
     logic ciip;
     logic ibc;
     logic intra;
-    logic [5:0] qp_c;
+    logic signed [6:0] qp_cr;
+    logic signed [6:0] qp_cb;
     logic [5:0] qp_y;
   } neighbour_t;
 
@@ -34,6 +35,7 @@ package ilf_bs_pkg;
   typedef struct packed {
     logic no_filter;
     logic ctb_edge;
+    logic sb_tb4;
     logic sb_near;
     logic sb_edge;
     logic tb_edge;
@@ -62,29 +64,35 @@ package ilf_bs_pkg;
     logic transform;
     logic subblock;
     logic sb_near;
+    logic sb_tb4;
     logic ctu_boundary;
     logic [3:0] mv_far;
     logic [4:0] ref_same;
     block_t p;
     block_t q;
     logic [5:0] qp_y;
-    logic [5:0] qp_c;
+    logic signed [6:0] qp_cr;
+    logic signed [6:0] qp_cb;
   } edge_t;
 
-  // chroma attributes of one segment for both planes, with a large length meaning 3 and a small one 1
+  // chroma attributes of two chroma lines for both planes
   typedef struct packed {
-    logic [5:0] qp;
-    logic len_q_large;
-    logic len_p_large;
+    logic signed [6:0] qp_cr;
+    logic signed [6:0] qp_cb;
+    logic large_blocks;
     logic [1:0] bs_cr;
     logic [1:0] bs_cb;
   } chroma_segment_t;
 
-  // chroma attributes of one chroma tile: V0, H0 and H1
+  // chroma attributes of one chroma tile: the halves of V0, H0 and H1
   typedef struct packed {
-    chroma_segment_t h1;
-    chroma_segment_t h0;
-    chroma_segment_t v0;
+    logic boundary;
+    chroma_segment_t h1_second;
+    chroma_segment_t h1_first;
+    chroma_segment_t h0_second;
+    chroma_segment_t h0_first;
+    chroma_segment_t v_second;
+    chroma_segment_t v_first;
   } chroma_tile_t;
 
   localparam int CHROMA_TILE_BITS = $bits(chroma_tile_t);

@@ -94,7 +94,15 @@ module ilf_bs_rules (
   end
 
   // luma lengths after subblock and CTU limits
-  assign subblock_len = edge_flags.sb_near ? 3'd2 : 3'd3;
+  always_comb begin
+    if (edge_flags.sb_tb4) begin
+      subblock_len = 3'd1;
+    end else if (edge_flags.sb_near) begin
+      subblock_len = 3'd2;
+    end else begin
+      subblock_len = 3'd3;
+    end
+  end
 
   always_comb begin
     len_p = transform_len_p;
@@ -126,11 +134,11 @@ module ilf_bs_rules (
   assign bs_cb = !edge_flags.chroma_edge ? 2'd0 : chroma_intra ? 2'd2 : {1'b0, (p.cbf_cb || q.cbf_cb) && chroma_large};
   assign bs_cr = !edge_flags.chroma_edge ? 2'd0 : chroma_intra ? 2'd2 : {1'b0, (p.cbf_cr || q.cbf_cr) && chroma_large};
 
-  // chroma lengths
+  // chroma lengths and QPs
   assign chroma.bs_cb = bs_cb;
   assign chroma.bs_cr = bs_cr;
-  assign chroma.len_p_large = chroma_large && !edge_flags.ctu_boundary;
-  assign chroma.len_q_large = chroma_large;
-  assign chroma.qp = edge_flags.qp_c;
+  assign chroma.large_blocks = chroma_large;
+  assign chroma.qp_cb = edge_flags.qp_cb;
+  assign chroma.qp_cr = edge_flags.qp_cr;
 
 endmodule

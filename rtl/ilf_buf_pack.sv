@@ -286,7 +286,7 @@ module ilf_buf_pack
     for (int p = 0; p < 2; p++) begin
       for (int q = 0; q < 4; q++) begin
         if (records && plane == 1'(p) && line[2:1] == 2'(q)) begin
-          quarter[4][16 * (4 * p + q) +: 16] <= wb_attrs[63:48];
+          quarter[4][24 * (4 * p + q) +: ilf_pkg::CHROMA_ATTR_BITS] <= {wb_attrs[ilf_pkg::CHROMA_BOUNDARY], wb_attrs[ilf_pkg::CHROMA_H1 +: 20]};
         end
       end
     end

@@ -15,11 +15,6 @@ module ilf_buf_pass
   input  header0_t       pass_left_header,
   output logic           busy,
 
-  input  logic [4:0]     cb_qp_offset,
-  input  logic [4:0]     cr_qp_offset,
-  input  logic [447:0]   cb_qp_table,
-  input  logic [447:0]   cr_qp_table,
-
   input  logic           input_waiting,
   input  logic           output_starving,
 
@@ -49,6 +44,11 @@ module ilf_buf_pass
   output logic [319:0]   wb_extra,
   output logic [127:0]   wb_attrs
 );
+
+  // Stop at elaboration on a luma line count other than the eight lines of a cell
+  if (LUMA_LINES != 8) begin : g_luma_lines
+    $fatal(1, "ilf_buf_pass: LUMA_LINES must be 8, not %0d", LUMA_LINES);
+  end
 
   localparam int LUMA_TAG = 13;
   localparam int CHROMA_TAG = 6;
@@ -159,12 +159,13 @@ module ilf_buf_pass
   logic [127:0]      attrs [3];
   logic [119:0]      chunk_hold;
   logic [319:0]      extra;
-  logic [63:0]       records;
+  logic [95:0]       records;
 
   // operation registers and filters
   logic [639:0]      next_p;
   logic [639:0]      next_q;
   logic [15:0]       next_segment [2];
+  chroma_attr_t      next_chroma [2];
   logic              next_luma_valid;
   logic [1:0]        next_chroma_valid;
   logic              next_inner;
@@ -174,6 +175,7 @@ module ilf_buf_pass
   logic [639:0]      operation_p;
   logic [639:0]      operation_q;
   logic [15:0]       operation_segment [2];
+  chroma_attr_t      operation_chroma [2];
   logic              operation_inner;
   logic [4:0]        operation_beta;
   logic [4:0]        operation_tc;
@@ -823,7 +825,7 @@ module ilf_buf_pass
 
   always_ff @(posedge gated_clk) begin
     if (!phase && reading.valid && reading.early && reading.early_kind == EARLY_RECORDS) begin
-      records <= reading.plane ? early_data[767:704] : early_data[703:640];
+      records <= reading.plane ? early_data[831:736] : early_data[735:640];
     end
   end
 
@@ -838,7 +840,24 @@ module ilf_buf_pass
     top_attr = phase ? captured_attrs[63:0] : attrs[0][63:0];
     bottom_attr = phase ? captured_attrs[127:64] : attrs[0][127:64];
 
-    // segments of the operation
+    // chroma segments of the operation
+    if (operated.deferred) begin
+      case (operated.index[1:0])
+        2'd0: next_chroma[0] = records[CHROMA_ATTR_BITS-1:0];
+        2'd1: next_chroma[0] = records[24 +: CHROMA_ATTR_BITS];
+        2'd2: next_chroma[0] = records[48 +: CHROMA_ATTR_BITS];
+        default: next_chroma[0] = records[72 +: CHROMA_ATTR_BITS];
+      endcase
+      next_chroma[1] = '0;
+    end else if (operated.vertical) begin
+      next_chroma[0] = {1'b0, top_attr[CHROMA_V +: 20]};
+      next_chroma[1] = {1'b0, bottom_attr[CHROMA_V +: 20]};
+    end else begin
+      next_chroma[0] = {top_attr[CHROMA_BOUNDARY], top_attr[CHROMA_H0 +: 20]};
+      next_chroma[1] = {top_attr[CHROMA_BOUNDARY], top_attr[CHROMA_H1 +: 20]};
+    end
+
+    // luma segments of the operation
     if (!phase) begin
       if (operated.vertical) begin
         next_segment[0] = top_attr[16 * SEG_V1 +: 16];
@@ -912,6 +931,8 @@ module ilf_buf_pass
       operation_q <= next_q;
       operation_segment[0] <= next_segment[0];
       operation_segment[1] <= next_segment[1];
+      operation_chroma[0] <= next_chroma[0];
+      operation_chroma[1] <= next_chroma[1];
       operation_inner <= next_inner;
       operation_beta <= next_beta;
       operation_tc <= next_tc;
@@ -924,6 +945,22 @@ module ilf_buf_pass
     segment_t seg;
     seg = segment_t'(attribute);
     return (seg.bs == 2'd0) ? 6'd0 : {seg.len_q, seg.len_p};
+  endfunction
+
+  // Bound the chroma samples likewise, over both halves of a segment
+  function automatic logic [5:0] chroma_lengths(input chroma_attr_t attribute);
+    logic filtered;
+    logic long_filter;
+    filtered = (attribute.first.bs != 2'd0) || (attribute.second.bs != 2'd0);
+    long_filter = attribute.first.large_blocks || attribute.second.large_blocks;
+    if (!filtered) begin
+      return 6'd0;
+    end else if (!long_filter) begin
+      return {3'd1, 3'd1};
+    end else if (attribute.boundary) begin
+      return {3'd3, 3'd1};
+    end
+    return {3'd3, 3'd3};
   endfunction
 
   ilf_luma_filter #(
@@ -969,12 +1006,10 @@ module ilf_buf_pass
       .in_valid            (chroma_in_valid[f]),
       .in_p                (in_p),
       .in_q                (in_q),
-      .in_attr             (operation_segment[f]),
+      .in_attr             (operation_chroma[f]),
       .in_beta_offset_div2 (operation_beta),
       .in_tc_offset_div2   (operation_tc),
-      .in_qp_offset        (operation_plane ? cr_qp_offset : cb_qp_offset),
-      .in_qp_table         (operation_plane ? cr_qp_table : cb_qp_table),
-      .in_tag              (lengths(operation_segment[f])),
+      .in_tag              (chroma_lengths(operation_chroma[f])),
       .out_valid           (chroma_out_valid[f]),
       .out_p               (chroma_out_p[f]),
       .out_q               (chroma_out_q[f]),

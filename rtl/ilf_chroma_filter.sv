@@ -10,11 +10,9 @@ module ilf_chroma_filter
   input  logic                 in_valid,
   input  logic [159:0]         in_p,
   input  logic [159:0]         in_q,
-  input  logic [15:0]          in_attr,
+  input  ilf_pkg::chroma_attr_t in_attr,
   input  logic [4:0]           in_beta_offset_div2,
   input  logic [4:0]           in_tc_offset_div2,
-  input  logic [4:0]           in_qp_offset,
-  input  logic [447:0]         in_qp_table,
   input  logic [TAG_WIDTH-1:0] in_tag,
   output logic                 out_valid,
   output logic [159:0]         out_p,
@@ -68,28 +66,19 @@ module ilf_chroma_filter
   );
 
   // Split the inputs
-  logic [3:0][3:0][9:0] p;
-  logic [3:0][3:0][9:0] q;
-  logic [63:0][6:0]     qp_table;
-  ilf_pkg::segment_t    attr;
+  logic [3:0][3:0][9:0]        p;
+  logic [3:0][3:0][9:0]        q;
+  ilf_pkg::chroma_half_t [1:0] half;
+  logic                        boundary;
 
   assign p = in_p;
   assign q = in_q;
-  assign qp_table = in_qp_table;
-  assign attr = in_attr;
+  assign half[0] = in_attr.first;
+  assign half[1] = in_attr.second;
+  assign boundary = in_attr.boundary;
 
-  // Map the averaged QP through the plane's table
-  logic signed [8:0] qp_sum;
-  logic [6:0]        qp_chroma;
-
-  assign qp_sum = signed'({3'b000, attr.qp}) + signed'({{4{in_qp_offset[4]}}, in_qp_offset});
-  assign qp_chroma = qp_table[clip_to_63(qp_sum)];
-
-  // Stand p1 in for p2 and p3 on a CTU boundary
-  logic                 boundary;
+  // Stand p1 in for p2 and p3 on a CTU boundary, in the decisions and the large filter alike
   logic [3:0][3:0][9:0] decision_p;
-
-  assign boundary = attr.len_p != 3'd3;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
@@ -120,13 +109,15 @@ module ilf_chroma_filter
 
   // Register the first cycle
   logic [3:0][3:0][9:0] stage1_p;
+  logic [3:0][9:0]      stage1_p2_used;
+  logic [3:0][9:0]      stage1_p3_used;
   logic [3:0][3:0][9:0] stage1_q;
-  logic [6:0]           stage1_qp_chroma;
+  logic [1:0][6:0]      stage1_qp_chroma;
   logic [4:0]           stage1_beta_offset_div2;
   logic [4:0]           stage1_tc_offset_div2;
-  logic [1:0]           stage1_bs;
+  logic [1:0][1:0]      stage1_bs;
   logic                 stage1_boundary;
-  logic                 stage1_large_q;
+  logic [1:0]           stage1_large_q;
   logic [3:0][10:0]     stage1_curve_p;
   logic [3:0][10:0]     stage1_curve_q;
   logic [3:0][9:0]      stage1_flat_p;
@@ -135,13 +126,19 @@ module ilf_chroma_filter
 
   always_ff @(posedge stage1_clk) begin
     stage1_p <= p;
+    for (int l = 0; l < 4; l++) begin
+      stage1_p2_used[l] <= decision_p[l][2];
+      stage1_p3_used[l] <= decision_p[l][3];
+    end
     stage1_q <= q;
-    stage1_qp_chroma <= qp_chroma;
+    for (int h = 0; h < 2; h++) begin
+      stage1_qp_chroma[h] <= half[h].qp;
+      stage1_bs[h] <= half[h].bs;
+      stage1_large_q[h] <= half[h].large_blocks;
+    end
     stage1_beta_offset_div2 <= in_beta_offset_div2;
     stage1_tc_offset_div2 <= in_tc_offset_div2;
-    stage1_bs <= attr.bs;
     stage1_boundary <= boundary;
-    stage1_large_q <= attr.len_q == 3'd3;
     stage1_curve_p <= curve_p;
     stage1_curve_q <= curve_q;
     stage1_flat_p <= flat_p;
@@ -149,21 +146,25 @@ module ilf_chroma_filter
     stage1_edge_step <= edge_step;
   end
 
-  // Look up beta and tc
-  logic signed [8:0] beta_sum;
-  logic signed [8:0] tc_sum;
-  logic [6:0]        beta_entry;
-  logic [9:0]        step_limit;
-  logic [8:0]        tc;
+  // Look up beta and tc of each half
+  logic [1:0][8:0] beta_sum;
+  logic [1:0][8:0] tc_sum;
+  logic [1:0][6:0] beta_entry;
+  logic [1:0][9:0] step_limit;
+  logic [1:0][8:0] tc;
 
-  assign beta_sum = signed'({{2{stage1_qp_chroma[6]}}, stage1_qp_chroma})
-                  + signed'({{3{stage1_beta_offset_div2[4]}}, stage1_beta_offset_div2, 1'b0});
-  assign tc_sum = signed'({{2{stage1_qp_chroma[6]}}, stage1_qp_chroma})
-                + signed'({6'b000000, stage1_bs, 1'b0})
-                + signed'({{3{stage1_tc_offset_div2[4]}}, stage1_tc_offset_div2, 1'b0}) - 9'sd2;
-  assign beta_entry = BETA_TABLE[clip_to_63(beta_sum)];
-  assign step_limit = TC_STEP_TABLE[clip_to_65(tc_sum)];
-  assign tc = TC_TABLE[clip_to_65(tc_sum)];
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      beta_sum[h] = {{2{stage1_qp_chroma[h][6]}}, stage1_qp_chroma[h]}
+                  + {{3{stage1_beta_offset_div2[4]}}, stage1_beta_offset_div2, 1'b0};
+      tc_sum[h] = {{2{stage1_qp_chroma[h][6]}}, stage1_qp_chroma[h]}
+                + {6'b000000, stage1_bs[h], 1'b0}
+                + {{3{stage1_tc_offset_div2[4]}}, stage1_tc_offset_div2, 1'b0} - 9'd2;
+      beta_entry[h] = BETA_TABLE[clip_to_63(signed'(beta_sum[h]))];
+      step_limit[h] = TC_STEP_TABLE[clip_to_65(signed'(tc_sum[h]))];
+      tc[h] = TC_TABLE[clip_to_65(signed'(tc_sum[h]))];
+    end
+  end
 
   // Choose the large filter for each pair of lines
   //
@@ -174,14 +175,14 @@ module ilf_chroma_filter
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      sample_ok[l] = ({12'(stage1_curve_p[l]) + 12'(stage1_curve_q[l]), 1'b0} < 13'(beta_entry))
-                   && (11'(stage1_flat_p[l]) + 11'(stage1_flat_q[l]) < 11'(beta_entry[6:1]))
-                   && (stage1_edge_step[l] < step_limit);
+      sample_ok[l] = ({12'(stage1_curve_p[l]) + 12'(stage1_curve_q[l]), 1'b0} < 13'(beta_entry[l / 2]))
+                   && (11'(stage1_flat_p[l]) + 11'(stage1_flat_q[l]) < 11'(beta_entry[l / 2][6:1]))
+                   && (stage1_edge_step[l] < step_limit[l / 2]);
     end
     for (int h = 0; h < 2; h++) begin
-      choose_large[h] = stage1_large_q
+      choose_large[h] = stage1_large_q[h]
                       && (14'(stage1_curve_p[2 * h]) + 14'(stage1_curve_q[2 * h]) + 14'(stage1_curve_p[2 * h + 1])
-                          + 14'(stage1_curve_q[2 * h + 1]) < {5'b00000, beta_entry, 2'b00})
+                          + 14'(stage1_curve_q[2 * h + 1]) < {5'b00000, beta_entry[h], 2'b00})
                       && sample_ok[2 * h]
                       && sample_ok[2 * h + 1];
     end
@@ -198,7 +199,6 @@ module ilf_chroma_filter
       logic signed [13:0] p0;
       logic signed [13:0] p1;
       logic signed [13:0] p2;
-      logic signed [13:0] p3;
       logic signed [13:0] p2_used;
       logic signed [13:0] p3_used;
       logic signed [13:0] q0;
@@ -209,9 +209,8 @@ module ilf_chroma_filter
       p0 = signed'(14'(stage1_p[l][0]));
       p1 = signed'(14'(stage1_p[l][1]));
       p2 = signed'(14'(stage1_p[l][2]));
-      p3 = signed'(14'(stage1_p[l][3]));
-      p2_used = stage1_boundary ? p1 : p2;
-      p3_used = stage1_boundary ? p1 : p3;
+      p2_used = signed'(14'(stage1_p2_used[l]));
+      p3_used = signed'(14'(stage1_p3_used[l]));
       q0 = signed'(14'(stage1_q[l][0]));
       q1 = signed'(14'(stage1_q[l][1]));
       q2 = signed'(14'(stage1_q[l][2]));
@@ -236,9 +235,9 @@ module ilf_chroma_filter
   logic [3:0][11:0]      stage2_normal_step;
   logic [3:0][11:0]      stage2_normal_step_negated;
   logic [1:0]            stage2_large;
-  logic                  stage2_filter_on;
+  logic [1:0]            stage2_filter_on;
   logic                  stage2_boundary;
-  logic [8:0]            stage2_tc;
+  logic [1:0][8:0]       stage2_tc;
 
   always_ff @(posedge stage2_clk) begin
     stage2_p <= stage1_p;
@@ -248,22 +247,23 @@ module ilf_chroma_filter
     stage2_normal_step <= normal_step;
     stage2_normal_step_negated <= normal_step_negated;
     stage2_large <= choose_large;
-    stage2_filter_on <= stage1_bs != 2'd0;
+    for (int h = 0; h < 2; h++) begin
+      stage2_filter_on[h] <= stage1_bs[h] != 2'd0;
+    end
     stage2_boundary <= stage1_boundary;
     stage2_tc <= tc;
   end
 
   // Limit the positions that the chosen filter changes
-  logic [10:0]      tc_limit;
+  logic [1:0][10:0] tc_limit;
   logic [1:0][10:0] inner_limit_p;
   logic [1:0][10:0] inner_limit_q;
 
-  assign tc_limit = stage2_filter_on ? {2'b00, stage2_tc} : 11'd0;
-
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      inner_limit_p[h] = (stage2_large[h] && !stage2_boundary) ? tc_limit : 11'd0;
-      inner_limit_q[h] = stage2_large[h] ? tc_limit : 11'd0;
+      tc_limit[h] = stage2_filter_on[h] ? {2'b00, stage2_tc[h]} : 11'd0;
+      inner_limit_p[h] = (stage2_large[h] && !stage2_boundary) ? tc_limit[h] : 11'd0;
+      inner_limit_q[h] = stage2_large[h] ? tc_limit[h] : 11'd0;
     end
   end
 
@@ -272,10 +272,10 @@ module ilf_chroma_filter
   // Only the normal filter can leave 0 to 1023, at position 0.
   always_ff @(posedge stage3_clk) begin
     for (int l = 0; l < 4; l++) begin
-      out_p[(l * 4) * 10 +: 10] <= apply_step(stage2_p[l][0], tc_limit,
+      out_p[(l * 4) * 10 +: 10] <= apply_step(stage2_p[l][0], tc_limit[l / 2],
                                               stage2_large[l / 2] ? stage2_large_step_p[l][0] : stage2_normal_step[l],
                                               1'b1);
-      out_q[(l * 4) * 10 +: 10] <= apply_step(stage2_q[l][0], tc_limit,
+      out_q[(l * 4) * 10 +: 10] <= apply_step(stage2_q[l][0], tc_limit[l / 2],
                                               stage2_large[l / 2] ? stage2_large_step_q[l][0]
                                                                   : stage2_normal_step_negated[l],
                                               1'b1);

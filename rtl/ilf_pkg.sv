@@ -16,7 +16,9 @@ package ilf_pkg;
 
   // 4x4 record of the coding stream
   typedef struct packed {
-    logic [4:0] reserved;
+    logic [2:0] reserved;
+    logic sb_tb4_top;
+    logic sb_tb4_left;
     logic signed [17:0] mv_l1_y;
     logic signed [17:0] mv_l1_x;
     logic signed [17:0] mv_l0_y;
@@ -102,6 +104,28 @@ package ilf_pkg;
     logic [2:0] len_p;
     logic [1:0] bs;
   } segment_t;
+
+  // chroma attributes of two chroma lines, zero when not filtered
+  typedef struct packed {
+    logic signed [6:0] qp;
+    logic large_blocks;
+    logic [1:0] bs;
+  } chroma_half_t;
+
+  // chroma attributes of a four-sample segment, with the P length 1 on a horizontal CTU boundary
+  typedef struct packed {
+    logic boundary;
+    chroma_half_t second;
+    chroma_half_t first;
+  } chroma_attr_t;
+
+  localparam int CHROMA_ATTR_BITS = $bits(chroma_attr_t);
+
+  // chroma segment pairs in a chroma tile's attribute field
+  localparam int CHROMA_V = 0;
+  localparam int CHROMA_H0 = 20;
+  localparam int CHROMA_H1 = 40;
+  localparam int CHROMA_BOUNDARY = 60;
 
   // segment slots in a tile's attribute field
   localparam int SEG_V0 = 0;

@@ -35,6 +35,11 @@ module keelson_ilf #(
   output logic [15:0]  scan_out
 );
 
+  // Stop at elaboration on a luma line count that the CTU buffer cannot use
+  if (LUMA_LINES != 8) begin : g_luma_lines
+    $fatal(1, "keelson_ilf: LUMA_LINES must be 8, not %0d", LUMA_LINES);
+  end
+
   logic         rst;
   logic         preset;
 
@@ -186,6 +191,10 @@ module keelson_ilf #(
     .cdat_data       (cdat_data),
     .pic_width       (pic_width),
     .pic_height      (pic_height),
+    .cb_qp_offset    (cb_qp_offset),
+    .cr_qp_offset    (cr_qp_offset),
+    .cb_qp_table     (cb_qp_table),
+    .cr_qp_table     (cr_qp_table),
     .hdr_valid       (hdr_valid),
     .hdr_ready       (hdr_ready),
     .hdr_data        (hdr_data),
@@ -272,10 +281,6 @@ module keelson_ilf #(
     .sao_above_rdata       (sao_above_rdata),
     .pic_width             (pic_width),
     .pic_height            (pic_height),
-    .cb_qp_offset          (cb_qp_offset),
-    .cr_qp_offset          (cr_qp_offset),
-    .cb_qp_table           (cb_qp_table),
-    .cr_qp_table           (cr_qp_table),
     .vb_count_x            (vb_count_x),
     .vb_count_y            (vb_count_y),
     .vb_x                  (vb_x),

@@ -100,19 +100,29 @@ def sample_value(s, seed, smooth=False):
     return noise.randrange(1024)
 
 
+# Strength fields: four luma segments of 16 bits, and six chroma halves of 10 bits
+LUMA_STRENGTHS = [16 * k for k in range(4)]
+CHROMA_STRENGTHS = [10 * k for k in range(6)]
+
+
 def attribute_value(origin, seed, zero_bs):
+    # A word may be read as luma or chroma attributes, so bS 0 clears the strength fields of both layouts
     value = random.Random(f'{seed} attr {origin}').getrandbits(64)
     if zero_bs:
-        for k in range(4):
-            value &= ~(3 << (16 * k))
+        for bit in LUMA_STRENGTHS + CHROMA_STRENGTHS:
+            value &= ~(3 << bit)
     return value
 
 
 def edge_records(left, seed, zero_bs):
-    # Records of position 18 as the samples 64 to 95 of slot word 4, eight 16-bit records from bit 640
+    # Records of position 18 as the samples 64 to 95 of slot word 4, eight 24-bit chroma records from bit 640,
+    # each a pair of halves and the CTU boundary bit
     bits = 0
     for k in range(8):
-        bits |= (attribute_value(('records', left.k, k), seed, zero_bs) & 0xffff) << (16 * k)
+        record = random.Random(f'{seed} attr {("records", left.k, k)}').getrandbits(21)
+        if zero_bs:
+            record &= ~((3 << 0) | (3 << 10))
+        bits |= record << (24 * k)
     return {64 + i: (bits >> (10 * i)) & 0x3ff for i in range(32)}
 
 

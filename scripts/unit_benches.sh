@@ -165,6 +165,14 @@ if [ -n "$wanted" ]; then
   echo "unit: case generation took $((SECONDS - start)) s"
 fi
 
+# Check that the top stops at elaboration on a luma line count other than 8
+guard_run=0
+if [ -z "$only" ] || [ "$only" = luma_lines ]; then
+  guard_run=1
+  LUMA_LINES_BUILD="$build/luma_lines" scripts/luma_lines_check.sh 2>&1 | sed 's/^/unit: /'
+  [ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
+fi
+
 # Working-buffer files
 buffer_pkgs="rtl/ilf_pkg.sv rtl/ilf_buf_pkg.sv rtl/ilf_clock_gate.sv"
 filters="rtl/ilf_filter_pkg.sv rtl/ilf_edge_decision.sv rtl/ilf_luma_line.sv rtl/ilf_luma_filter.sv rtl/ilf_chroma_filter.sv"
@@ -208,7 +216,7 @@ while [ "$running" -gt 0 ]; do
   finish_one
 done
 
-if [ -n "$only" ] && [ -z "${bench_of[*]:-}" ]; then
+if [ -n "$only" ] && [ -z "${bench_of[*]:-}" ] && [ "$guard_run" -eq 0 ]; then
   echo "unit: FAILED, no bench named $only"
   failed=1
 fi

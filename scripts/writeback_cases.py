@@ -161,11 +161,13 @@ def expected_words(plan, u, record_attrs):
                     480 * (p - 1) + 240 * (((x + 4) // 8) % 2) + 10 * (8 * (y % 64 - 61) + (x + 4) % 8), 10, v)
             else:
                 raise SystemExit(f'writeback cases: FAIL, no layout for {word}')
-    # Records of the horizontal chroma edges in columns 28 to 31, from the cells of tile column 3
+    # Records of the horizontal chroma edges in columns 28 to 31, from the cells of tile column 3: the H1 pair
+    # and the CTU boundary bit, 24 bits apart
     if u.right:
         for (plane, ty), record in record_attrs.items():
             if ty % 2 == 0:
-                place(('S', plan.slot[u.k], 18), 320).put(16 * (4 * plane + ty // 2), 16, (record >> 48) & 0xFFFF)
+                place(('S', plan.slot[u.k], 18), 320).put(24 * (4 * plane + ty // 2), 21,
+                                                          ((record >> 40) & 0xFFFFF) | (((record >> 60) & 1) << 20))
     return words
 
 

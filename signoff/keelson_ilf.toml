@@ -63,8 +63,8 @@ workload = "test=workload"
 # Inputs that no logic reads
 [[allow]]
 what = "unread_input"
-names = ["cdat_data[123]", "cdat_data[124]", "cdat_data[125]", "cdat_data[126]", "cdat_data[127]", "paddr[0]", "paddr[1]", "pwdata[15]", "pwdata[31]"]
-reason = "bits 123 to 127 are reserved in every coding-stream format, APB addresses are word addresses, and no register field holds write-data bits 15 and 31"
+names = ["cdat_data[125]", "cdat_data[126]", "cdat_data[127]", "paddr[0]", "paddr[1]", "pwdata[15]", "pwdata[31]"]
+reason = "bits 125 to 127 are reserved in every coding-stream format, APB addresses are word addresses, and no register field holds write-data bits 15 and 31"
 
 # APB crossing into the core clock and back
 [[crossing]]

@@ -16,7 +16,10 @@ package ilf_tb_pkg;
     STYLE_SMALL,
     STYLE_LARGE,
     STYLE_LARGE_TOP,
-    STYLE_GRID
+    STYLE_GRID,
+    STYLE_STRIPES,
+    STYLE_TINY,
+    STYLE_SUBBLOCK
   } style_t;
 
   // partition splits
@@ -42,6 +45,8 @@ package ilf_tb_pkg;
     bit ciip;
     bit sb_cu;
     int qp;
+    int qp_c;
+    bit chroma_uncoded;
     bit pred_l0;
     bit pred_l1;
     int ref_l0;
@@ -236,6 +241,9 @@ package ilf_tb_pkg;
     int cbf_percent;
     int qp_low;
     int qp_high;
+    bit random_qp;
+    bit random_chroma_qp;
+    bit pin_chroma_qp;
     int clip_percent;
     int texture_percent;
     int level_spread;
@@ -270,6 +278,8 @@ package ilf_tb_pkg;
     bit slice_disable[];
     int ctu_level[];
     int previous_qp;
+    int pinned_x;
+    int pinned_y;
     int picture_level[3];
     coding_unit_t previous_motion;
 
@@ -313,6 +323,11 @@ package ilf_tb_pkg;
       cbf_percent = 60;
       qp_low = 24;
       qp_high = 42;
+      random_qp = 0;
+      random_chroma_qp = 0;
+      pin_chroma_qp = 0;
+      pinned_x = -1;
+      pinned_y = -1;
       clip_percent = 4;
       texture_percent = 15;
       level_spread = 24;
@@ -373,6 +388,17 @@ package ilf_tb_pkg;
       end
     endfunction
 
+    // Set both chroma QP tables to a VVC-like curve that flattens from 30 to 43, with no offset
+    function void curved_chroma_mapping();
+      int flat[14] = '{29, 30, 31, 32, 33, 33, 34, 34, 35, 35, 36, 36, 37, 37};
+      model.cb_qp_offset = 0;
+      model.cr_qp_offset = 0;
+      for (int i = 0; i < 64; i++) begin
+        model.cb_qp_table[i] = i < 30 ? i : i < 44 ? flat[i - 30] : i - 6;
+        model.cr_qp_table[i] = model.cb_qp_table[i];
+      end
+    endfunction
+
     function void copy_configuration(tb_picture other);
       model.cb_qp_offset = other.model.cb_qp_offset;
       model.cr_qp_offset = other.model.cr_qp_offset;
@@ -422,10 +448,17 @@ package ilf_tb_pkg;
           return 0;
         end
       end
+      if (pin_chroma_qp && !pin_chroma_edge())
+        return 0;
       make_records();
       make_samples();
       if (threshold_rows && !threshold_samples())
         return 0;
+      if (pin_chroma_qp)
+        step_chroma_edge();
+      for (int ctu = 0; ctu < ctu_count; ctu++)
+        if (ctu_style[ctu] == STYLE_SUBBLOCK)
+          subblock_samples(ctu);
       make_headers();
       model.run();
       if (model.overlap_count != 0) begin
@@ -633,7 +666,7 @@ package ilf_tb_pkg;
     function int luma_split_percent(style_t style, rect_t node, int unit);
       int size = node.w > node.h ? node.w : node.h;
       case (style)
-        STYLE_SMALL:
+        STYLE_SMALL, STYLE_TINY:
           return 100;
         STYLE_LARGE:
           return size > 32 ? 50 : 0;
@@ -691,6 +724,10 @@ package ilf_tb_pkg;
           continue;
         if (style == STYLE_GRID)
           split = node.w > 8 ? SPLIT_QUAD : SPLIT_NONE;
+        else if (style == STYLE_STRIPES)
+          split = node.h <= 4 ? SPLIT_NONE : node.w > 16 ? SPLIT_QUAD : SPLIT_BINARY_H;
+        else if (style == STYLE_SUBBLOCK)
+          split = node.w > 16 ? SPLIT_QUAD : SPLIT_NONE;
         else
           split = choose_split(node, width, height, 4, luma_split_percent(style, node, unit));
         if (split == SPLIT_NONE) begin
@@ -813,6 +850,26 @@ package ilf_tb_pkg;
       if (cu.mode == MODE_INTER && !cu.ciip && area.w >= 8 && area.h >= 8 && rng.chance(subblock_percent))
         cu.sb_cu = 1;
 
+      // stripes: inter without chroma coefficients, but intra in odd rows of odd columns
+      if (style == STYLE_STRIPES) begin
+        cu.mode = ((area.y / 4) % 2 == 1 && (area.x / 16) % 2 == 1) ? MODE_INTRA : MODE_INTER;
+        if (cu.mode == MODE_INTER)
+          draw_motion(cu);
+        cu.ciip = 0;
+        cu.sb_cu = 0;
+        cu.chroma_uncoded = cu.mode == MODE_INTER;
+      end
+
+      // affine coding units with one list, whose subblock columns move 16 apart
+      if (style == STYLE_SUBBLOCK) begin
+        cu.mode = MODE_INTER;
+        draw_motion(cu);
+        cu.pred_l0 = 1;
+        cu.pred_l1 = 0;
+        cu.ciip = 0;
+        cu.sb_cu = 1;
+      end
+
       // qp follows the previous coding unit with small steps
       if (rng.chance(30))
         previous_qp = rng.range(qp_low, qp_high);
@@ -823,6 +880,9 @@ package ilf_tb_pkg;
       if (previous_qp > qp_high)
         previous_qp = qp_high;
       cu.qp = style == STYLE_GRID ? threshold_qp(area.y) : previous_qp;
+      if (random_qp)
+        cu.qp = rng.range(qp_low, qp_high);
+      cu.qp_c = random_chroma_qp ? rng.range(qp_low, qp_high) : cu.qp;
       coding_units.push_back(cu);
       cu_modes[cu.mode] = cu_modes[cu.mode] + 1;
       cu_ciip = cu_ciip + cu.ciip;
@@ -833,7 +893,10 @@ package ilf_tb_pkg;
         for (int x = area.x; x < area.x + area.w; x += 8) begin
           int delta_x = 0;
           int delta_y = 0;
-          if (cu.sb_cu && rng.chance(60)) begin
+          if (style == STYLE_SUBBLOCK) begin
+            delta_x = 16 * (((x - area.x) / 8) % 2);
+          end
+          else if (cu.sb_cu && rng.chance(60)) begin
             delta_x = rng.sign() * rng.range(0, 14);
             delta_y = rng.sign() * rng.range(0, 14);
           end
@@ -850,7 +913,12 @@ package ilf_tb_pkg;
         end
       end
 
-      // split the transform tree; subblock coding units keep one transform block
+      // split the transform tree; subblock coding units keep one transform block, except for a subblock transform
+      if (style == STYLE_SUBBLOCK) begin
+        make_transform('{x: area.x, y: area.y, w: 4, h: area.h}, cu, dual);
+        make_transform('{x: area.x + 4, y: area.y, w: area.w - 4, h: area.h}, cu, dual);
+        return;
+      end
       work.push_back(area);
       while (work.size() > 0) begin
         split_t split = SPLIT_NONE;
@@ -867,7 +935,7 @@ package ilf_tb_pkg;
           if (node.w > 4 || node.h > 4)
             split = node.w > 4 ? SPLIT_BINARY_V : SPLIT_BINARY_H;
         end
-        else if (!large_style && !cu.sb_cu && allowed.size() > 0) begin
+        else if (!large_style && style != STYLE_STRIPES && !cu.sb_cu && allowed.size() > 0) begin
           if (rng.chance(node.w == area.w && node.h == area.h ? transform_split_percent : transform_split_percent / 3))
             split = allowed[rng.range(0, allowed.size() - 1)];
         end
@@ -898,9 +966,9 @@ package ilf_tb_pkg;
       if (dual)
         return;
       chroma.area = '{x: area.x / 2, y: area.y / 2, w: area.w / 2, h: area.h / 2};
-      chroma.cbf_cb = rng.chance(cbf_percent);
-      chroma.cbf_cr = rng.chance(cbf_percent);
-      chroma.qp = cu.qp;
+      chroma.cbf_cb = rng.chance(cbf_percent) && !cu.chroma_uncoded;
+      chroma.cbf_cr = rng.chance(cbf_percent) && !cu.chroma_uncoded;
+      chroma.qp = cu.qp_c;
       chroma_transforms.push_back(chroma);
       for (int y = area.y; y < area.y + area.h; y += 4)
         for (int x = area.x; x < area.x + area.w; x += 4)
@@ -954,6 +1022,78 @@ package ilf_tb_pkg;
       return ctu_slice[here] != ctu_slice[there] && slice_cut[ctu_slice[here]];
     endfunction
 
+    // Tell whether a luma transform block starts at column x (vertical) or row y of the block at (x, y)
+    function bit transform_edge_at(int x, int y, bit vertical);
+      transform_t tb;
+      if (x < 0 || y < 0 || x >= width || y >= height)
+        return 0;
+      tb = transforms[block_transform[(y / 4) * blocks_wide + x / 4]];
+      return vertical ? x == tb.area.x : y == tb.area.y;
+    endfunction
+
+    // Give one vertical chroma segment P qp_c 20 and Q qp_c 50, from the chroma blocks on its two sides
+    function bit pin_chroma_edge();
+      for (int by = 0; by + 1 < blocks_high; by += 2) begin
+        for (int bx = 4; bx < blocks_wide; bx += 4) begin
+          int q_upper = block_chroma[by * blocks_wide + bx];
+          int q_lower = block_chroma[(by + 1) * blocks_wide + bx];
+          int p_upper = block_chroma[by * blocks_wide + bx - 1];
+          int p_lower = block_chroma[(by + 1) * blocks_wide + bx - 1];
+          if (q_upper != q_lower || p_upper != p_lower || chroma_transforms[q_upper].area.x != 2 * bx)
+            continue;
+          chroma_transforms[p_upper].qp = 20;
+          chroma_transforms[q_upper].qp = 50;
+          pinned_x = 4 * bx;
+          pinned_y = 4 * by;
+          $display("[%s] chroma edge at luma (%0d, %0d) has P qp_c 20 and Q qp_c 50", name, pinned_x, pinned_y);
+          return 1;
+        end
+      end
+      $display("[%s] no chroma edge for QP 20 against 50", name);
+      return 0;
+    endfunction
+
+    // Put a step of 100 across the pinned chroma segment, so that the normal filter moves p0 and q0 by exactly tc
+    function void step_chroma_edge();
+      int bs;
+      int len_p;
+      int len_q;
+      int qp;
+      int block = (pinned_y / 4) * blocks_wide + pinned_x / 4;
+      for (int line = pinned_y / 2; line < pinned_y / 2 + 4; line++) begin
+        for (int i = 0; i < 4; i++) begin
+          model.cb_in[line * chroma_width + pinned_x / 2 - 1 - i] = 300;
+          model.cb_in[line * chroma_width + pinned_x / 2 + i] = 400;
+          model.cr_in[line * chroma_width + pinned_x / 2 - 1 - i] = 700;
+          model.cr_in[line * chroma_width + pinned_x / 2 + i] = 600;
+        end
+      end
+      chroma_edge_attr(model.records[block - 1], model.records[block], 1, 0, 1, model.cb_qp_offset, model.cb_qp_table,
+                       bs, len_p, len_q, qp);
+      $display("[%s] chroma edge at luma (%0d, %0d): Cb bS %0d, lengths %0d and %0d, QpC %0d", name, pinned_x, pinned_y,
+               bs, len_p, len_q, qp);
+    endfunction
+
+    // Shape every row of a subblock coding unit: a bump at the transform edge and a step of 10 at the subblock edge
+    // The weak filter with dEp and dEq moves p1 and q1 at the subblock edge unless its lengths are 1.
+    function void subblock_samples(int ctu);
+      foreach (coding_units[c]) begin
+        rect_t area = coding_units[c].area;
+        int level;
+        int step;
+        if (ctu_at(area.x, area.y) != ctu)
+          continue;
+        level = ctu_level[3 * ctu] + rng.range(-40, 40);
+        step = rng.sign() * 10;
+        for (int y = area.y; y < area.y + area.h; y++) begin
+          for (int x = area.x; x < area.x + area.w; x++) begin
+            int column = x - area.x;
+            model.y_in[y * width + x] = clip_sample(column == 4 ? level + 40 : column < 8 ? level : level + step);
+          end
+        end
+      end
+    endfunction
+
     // Derive every 4x4 record from the partition
     function void make_records();
       for (int by = 0; by < blocks_high; by++) begin
@@ -982,6 +1122,8 @@ package ilf_tb_pkg;
           record.sb_edge_top = cu.sb_cu && from_top > 0 && from_top % 8 == 0;
           record.sb_near_left = record.sb_edge_left && (from_left == 8 || cu.area.w - from_left == 8);
           record.sb_near_top = record.sb_edge_top && (from_top == 8 || cu.area.h - from_top == 8);
+          record.sb_tb4_left = record.sb_edge_left && (transform_edge_at(x - 4, y, 1) || transform_edge_at(x + 4, y, 1));
+          record.sb_tb4_top = record.sb_edge_top && (transform_edge_at(x, y - 4, 0) || transform_edge_at(x, y + 4, 0));
           record.tb_w_log2 = 3'(log2_of(tb.area.w));
           record.tb_h_log2 = 3'(log2_of(tb.area.h));
           record.ctb_edge_left = x / 2 == chroma.area.x;
@@ -1468,6 +1610,45 @@ package ilf_tb_pkg;
         picture.new_slice_percent = 40;
         picture.slice_cut_percent = 0;
         picture.set_virtual_boundaries(2, 1096, 2168, 0, 0, 0, 0, 0);
+      end
+      "chroma_qp": begin
+        // Intra coding units with unrelated luma and chroma QPs, mapped through a curved table on each side
+        picture = new("chroma_qp", 256, 256, picture_seed);
+        picture.intra_percent = 100;
+        picture.qp_low = 10;
+        picture.qp_high = 63;
+        picture.random_qp = 1;
+        picture.random_chroma_qp = 1;
+        picture.pin_chroma_qp = 1;
+        picture.curved_chroma_mapping();
+      end
+      "chroma_halves": begin
+        // 16x4 coding units whose chroma segments are filtered in the lower half only, then 4x4 coding units
+        if (index == 0) begin
+          picture = new("chroma_halves_0", 128, 64, picture_seed);
+          foreach (picture.ctu_style[i])
+            picture.ctu_style[i] = STYLE_STRIPES;
+        end
+        else begin
+          picture = new($sformatf("chroma_halves_%0d", index), index == 1 ? 128 : 64, index == 1 ? 64 : 128, picture_seed);
+          foreach (picture.ctu_style[i])
+            picture.ctu_style[i] = STYLE_TINY;
+          picture.intra_percent = 40;
+          picture.ibc_percent = 10;
+          if (index == 2)
+            picture.curved_chroma_mapping();
+        end
+        picture.qp_low = 30;
+        picture.qp_high = 55;
+        picture.random_qp = 1;
+      end
+      "subblock": begin
+        // 16x16 affine coding units, each with a subblock transform that puts a transform edge at x = 4
+        picture = new("subblock", 128, 64, picture_seed);
+        foreach (picture.ctu_style[i])
+          picture.ctu_style[i] = STYLE_SUBBLOCK;
+        picture.qp_low = 30;
+        picture.qp_high = 40;
       end
       "core_reset": begin
         picture = new($sformatf("core_reset_%0d", index), 256, 128, picture_seed);

@@ -898,8 +898,10 @@ module keelson_ilf_tb;
     check_after_pictures("stalls", 2, second.ctu_count);
   endtask
 
-  // Picture edges that cut units, chroma tiles and CTU rows, then a picture one unit wide that steps through every QP
+  // Picture edges that cut units, chroma tiles and CTU rows, a picture one unit wide that steps through every QP,
+  // then the chroma QP, chroma half and subblock length rules of the edge attributes
   task automatic test_edges();
+    int done = 3;
     tb_picture first = test_picture("edges", 0, seed);
     tb_picture second = test_picture("edges", 1, seed);
     tb_picture third = test_picture("edges", 2, seed);
@@ -919,6 +921,10 @@ module keelson_ilf_tb;
     start_picture(third);
     finish_pictures("edges_c");
     check_after_pictures("edges_c", 3, third.ctu_count);
+    random_stalls = 0;
+    test_chroma_qp(done);
+    test_chroma_halves(done);
+    test_subblock(done);
   endtask
 
   // A slice in every CTU, with its own offsets, flags and SAO parameters, and virtual boundaries
@@ -960,6 +966,37 @@ module keelson_ilf_tb;
     start_picture(picture);
     finish_pictures("wide");
     check_after_pictures("wide", 1, picture.ctu_count);
+  endtask
+
+  // Run pictures one after another, each with its own configuration, counting on from the pictures before
+  task automatic run_pictures(input string test, input int count, inout int done);
+    tb_picture pictures[$];
+    for (int i = 0; i < count; i++) begin
+      pictures.push_back(test_picture(test, i, seed));
+      build_or_fail(pictures[i]);
+    end
+    foreach (pictures[i]) begin
+      configure(pictures[i]);
+      start_picture(pictures[i]);
+      finish_pictures(pictures[i].name);
+      done++;
+      check_after_pictures(pictures[i].name, done, pictures[i].ctu_count);
+    end
+  endtask
+
+  // Chroma QP mapped on each side of an edge and then averaged, with a curved table and QPs from 10 to 63
+  task automatic test_chroma_qp(inout int done);
+    run_pictures("chroma_qp", 1, done);
+  endtask
+
+  // Chroma segments whose two halves see different blocks, strengths and QPs
+  task automatic test_chroma_halves(inout int done);
+    run_pictures("chroma_halves", 3, done);
+  endtask
+
+  // Inner subblock edges four samples from a subblock transform edge, filtered with lengths 1
+  task automatic test_subblock(inout int done);
+    run_pictures("subblock", 1, done);
   endtask
 
   // Core resets at each delay after a read of ID starts its access phase, each judged at the ports
@@ -1396,6 +1433,18 @@ module keelson_ilf_tb;
       "apb_reset": test_apb_reset();
       "registers": test_registers();
       "idle": test_idle();
+      "chroma_qp": begin
+        int done = 0;
+        test_chroma_qp(done);
+      end
+      "chroma_halves": begin
+        int done = 0;
+        test_chroma_halves(done);
+      end
+      "subblock": begin
+        int done = 0;
+        test_subblock(done);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -13,6 +13,10 @@ module boundary_strength_tb;
   logic [127:0] cdat_data = '0;
   logic [12:0] pic_width = 13'd64;
   logic [12:0] pic_height = 13'd64;
+  logic [4:0] cb_qp_offset = '0;
+  logic [4:0] cr_qp_offset = '0;
+  logic [447:0] cb_qp_table = '0;
+  logic [447:0] cr_qp_table = '0;
   logic hdr_valid;
   logic hdr_ready = 1'b0;
   logic [255:0] hdr_data;
@@ -31,6 +35,10 @@ module boundary_strength_tb;
     .cdat_data(cdat_data),
     .pic_width(pic_width),
     .pic_height(pic_height),
+    .cb_qp_offset(cb_qp_offset),
+    .cr_qp_offset(cr_qp_offset),
+    .cb_qp_table(cb_qp_table),
+    .cr_qp_table(cr_qp_table),
     .hdr_valid(hdr_valid),
     .hdr_ready(hdr_ready),
     .hdr_data(hdr_data),
@@ -75,6 +83,32 @@ module boundary_strength_tb;
       result++;
     end
     return result;
+  endfunction
+
+  // chroma QP mapping of the run, indexed by plane
+  int qp_offsets[3];
+  int qp_tables[3][64];
+
+  // Draw monotonic tables that reach below zero, and offsets, for both planes
+  function automatic void draw_chroma_mapping();
+    int value;
+    for (int comp = 1; comp <= 2; comp++) begin
+      qp_offsets[comp] = random_range(-12, 12);
+      value = random_range(-12, 6);
+      for (int i = 0; i < 64; i++) begin
+        qp_tables[comp][i] = value;
+        value = value + random_range(0, 2);
+        if (value > 63) begin
+          value = 63;
+        end
+      end
+    end
+    cb_qp_offset = 5'(qp_offsets[1]);
+    cr_qp_offset = 5'(qp_offsets[2]);
+    for (int i = 0; i < 64; i++) begin
+      cb_qp_table[7 * i +: 7] = 7'(qp_tables[1][i]);
+      cr_qp_table[7 * i +: 7] = 7'(qp_tables[2][i]);
+    end
   endfunction
 
   // current picture
@@ -214,6 +248,10 @@ module boundary_strength_tb;
           r.sb_edge_top = (dy % 8 == 0) && (dy != 0);
           r.sb_near_left = r.sb_edge_left && ((dx == 8) || (w - dx == 8));
           r.sb_near_top = r.sb_edge_top && ((dy == 8) || (h - dy == 8));
+
+          // The flags of an edge 4 samples from a transform edge, drawn since the transform split here never makes one
+          r.sb_tb4_left = r.sb_edge_left && !r.tb_edge_left && chance(25);
+          r.sb_tb4_top = r.sb_edge_top && !r.tb_edge_top && chance(25);
         end
         r.pred_l0 = pred_l0;
         r.pred_l1 = pred_l1;
@@ -377,6 +415,8 @@ module boundary_strength_tb;
   int luma_len_count[8];
   int chroma_bs_count[3];
   int chroma_len_count[4];
+  int chroma_halves_differ_count;
+  int chroma_qp_negative_count;
   int both_edges_count;
   int ctu_boundary_count;
 
@@ -424,28 +464,53 @@ module boundary_strength_tb;
     return slot_of(bs, len_p, len_q, qp);
   endfunction
 
-  function automatic logic [15:0] chroma_slot(int px, int py, int qx, int qy, bit vertical, int comp);
+  // Attributes of one half of a chroma segment, at its own luma blocks
+  function automatic logic [9:0] chroma_half(int px, int py, int qx, int qy, bit vertical, int comp);
+    chroma_half_t half;
     int bs;
     int len_p;
     int len_q;
     int qp;
 
+    half = '0;
     if (px < 0 || py < 0 || qx >= width) begin
-      return '0;
+      return half;
     end
     if (deblock_disable[(qy / 128) * ctu_columns + qx / 128]) begin
-      return '0;
+      return half;
     end
-    chroma_edge_attr(record_at(px, py), record_at(qx, qy), vertical, !vertical && (qy % 128 == 0), comp, bs, len_p, len_q, qp);
+    chroma_edge_attr(record_at(px, py), record_at(qx, qy), vertical, !vertical && (qy % 128 == 0), comp,
+        qp_offsets[comp], qp_tables[comp], bs, len_p, len_q, qp);
     if (bs > 0) begin
       chroma_bs_count[bs]++;
       chroma_len_count[len_p]++;
       chroma_len_count[len_q]++;
+      if (qp < 0) begin
+        chroma_qp_negative_count++;
+      end
       if (!vertical && (qy % 128 == 0)) begin
         ctu_boundary_count++;
       end
+      half = {7'(qp), len_q == 3, 2'(bs)};
     end
-    return slot_of(bs, len_p, len_q, qp);
+    return half;
+  endfunction
+
+  // Attributes of a chroma segment pair, the second half four luma samples along the edge from the first
+  function automatic logic [19:0] chroma_pair(int px, int py, int qx, int qy, bit vertical, int comp);
+    logic [9:0] first;
+    logic [9:0] second;
+
+    first = chroma_half(px, py, qx, qy, vertical, comp);
+    if (vertical) begin
+      second = chroma_half(px, py + 4, qx, qy + 4, vertical, comp);
+    end else begin
+      second = chroma_half(px + 4, py, qx + 4, qy, vertical, comp);
+    end
+    if (first != second) begin
+      chroma_halves_differ_count++;
+    end
+    return {second, first};
   endfunction
 
   // Expect the attribute words of one unit in the order of the sample stream
@@ -481,11 +546,12 @@ module boundary_strength_tb;
           logic [63:0] word;
 
           word = '0;
-          word[16*SEG_V0 +: 16] = chroma_slot(2 * x - 4, 2 * y, 2 * x, 2 * y, 1'b1, comp);
+          word[CHROMA_V +: 20] = chroma_pair(2 * x - 4, 2 * y, 2 * x, 2 * y, 1'b1, comp);
           if (y % 8 == 0) begin
-            word[16*SEG_H0 +: 16] = chroma_slot(2 * x, 2 * y - 4, 2 * x, 2 * y, 1'b0, comp);
-            word[16*SEG_H1 +: 16] = chroma_slot(2 * x + 8, 2 * y - 4, 2 * x + 8, 2 * y, 1'b0, comp);
+            word[CHROMA_H0 +: 20] = chroma_pair(2 * x, 2 * y - 4, 2 * x, 2 * y, 1'b0, comp);
+            word[CHROMA_H1 +: 20] = chroma_pair(2 * x + 8, 2 * y - 4, 2 * x + 8, 2 * y, 1'b0, comp);
           end
+          word[CHROMA_BOUNDARY] = (2 * y) % 128 == 0;
           expected_words.push_back(word);
           word_names.push_back($sformatf("%s tile (%0d, %0d)", (comp == 1) ? "Cb" : "Cr", x, y));
         end
@@ -605,6 +671,13 @@ module boundary_strength_tb;
     end
   endfunction
 
+  function automatic string half_text(logic [9:0] value);
+    chroma_half_t h;
+
+    h = value;
+    return $sformatf("bs %0d large %0d qp %0d", h.bs, h[2], h.qp);
+  endfunction
+
   function automatic string slot_text(logic [15:0] value);
     segment_t s;
 
@@ -675,9 +748,20 @@ module boundary_strength_tb;
           report_error("attribute word beyond the expected stream");
         end else if (attr_data !== expected_words[words_seen]) begin
           report_error($sformatf("word %0d, %s: got %h expected %h", words_seen, word_names[words_seen], attr_data, expected_words[words_seen]));
-          for (int s = 0; s < 4; s++) begin
-            if (errors <= 20 && attr_data[16*s +: 16] !== expected_words[words_seen][16*s +: 16]) begin
-              $display("    slot %0d: got %s, expected %s", s, slot_text(attr_data[16*s +: 16]), slot_text(expected_words[words_seen][16*s +: 16]));
+          if (word_names[words_seen].substr(0, 3) == "luma") begin
+            for (int s = 0; s < 4; s++) begin
+              if (errors <= 20 && attr_data[16*s +: 16] !== expected_words[words_seen][16*s +: 16]) begin
+                $display("    slot %0d: got %s, expected %s", s, slot_text(attr_data[16*s +: 16]), slot_text(expected_words[words_seen][16*s +: 16]));
+              end
+            end
+          end else begin
+            for (int s = 0; s < 6; s++) begin
+              if (errors <= 20 && attr_data[10*s +: 10] !== expected_words[words_seen][10*s +: 10]) begin
+                $display("    half %0d: got %s, expected %s", s, half_text(attr_data[10*s +: 10]), half_text(expected_words[words_seen][10*s +: 10]));
+              end
+            end
+            if (errors <= 20 && attr_data[63:60] !== expected_words[words_seen][63:60]) begin
+              $display("    bits 63:60: got %h, expected %h", attr_data[63:60], expected_words[words_seen][63:60]);
             end
           end
         end
@@ -741,6 +825,7 @@ module boundary_strength_tb;
     random_state = 32'h1f2e_3d4c ^ (32'(seed) * 32'h9e37_79b9);
     void'(next_random());
     $display("boundary strength testbench: test %s, seed %0d", test, seed);
+    draw_chroma_mapping();
 
     // pictures
     if (test == "wide") begin
@@ -757,7 +842,7 @@ module boundary_strength_tb;
       add_picture(72, 64, -1);
     end
     $display("expected luma slots: bS 1 %0d, bS 2 %0d; lengths 1/2/3/5/7: %0d/%0d/%0d/%0d/%0d; transform and subblock edge %0d", luma_bs_count[1], luma_bs_count[2], luma_len_count[1], luma_len_count[2], luma_len_count[3], luma_len_count[5], luma_len_count[7], both_edges_count);
-    $display("expected chroma slots: bS 1 %0d, bS 2 %0d; lengths 1/3: %0d/%0d; slots on a CTU boundary %0d", chroma_bs_count[1], chroma_bs_count[2], chroma_len_count[1], chroma_len_count[3], ctu_boundary_count);
+    $display("expected chroma halves: bS 1 %0d, bS 2 %0d; lengths 1/3: %0d/%0d; negative QpC %0d; pairs whose halves differ %0d; slots on a CTU boundary %0d", chroma_bs_count[1], chroma_bs_count[2], chroma_len_count[1], chroma_len_count[3], chroma_qp_negative_count, chroma_halves_differ_count, ctu_boundary_count);
     beat_is_header0 = new[beats.size()];
     foreach (header_beat_index[i]) begin
       beat_is_header0[header_beat_index[i]] = 1'b1;

@@ -29,12 +29,14 @@ module chroma_filter_tb;
     BIN_NORMAL_BOUNDARY,
     BIN_NORMAL_SHORT,
     BIN_HALVES_DIFFER,
+    BIN_ONE_HALF_OFF,
+    BIN_HALF_QPS_DIFFER,
     BIN_BS_ZERO,
     BIN_BS_ONE,
     BIN_TC_ZERO,
     BIN_CLIP_LOW,
     BIN_CLIP_HIGH,
-    BIN_TABLE_NEGATIVE,
+    BIN_QP_NEGATIVE,
     BIN_INDEX_CLIPPED,
     BIN_COUNT
   } bin_t;
@@ -53,11 +55,9 @@ module chroma_filter_tb;
   logic                 in_valid = 1'b0;
   logic [159:0]         in_p = '0;
   logic [159:0]         in_q = '0;
-  logic [15:0]          in_attr = '0;
+  chroma_attr_t         in_attr = '0;
   logic [4:0]           in_beta_offset_div2 = '0;
   logic [4:0]           in_tc_offset_div2 = '0;
-  logic [4:0]           in_qp_offset = '0;
-  logic [447:0]         in_qp_table = '0;
   logic [TAG_WIDTH-1:0] in_tag = '0;
   logic                 out_valid;
   logic [159:0]         out_p;
@@ -78,8 +78,6 @@ module chroma_filter_tb;
     .in_attr             (in_attr),
     .in_beta_offset_div2 (in_beta_offset_div2),
     .in_tc_offset_div2   (in_tc_offset_div2),
-    .in_qp_offset        (in_qp_offset),
-    .in_qp_table         (in_qp_table),
     .in_tag              (in_tag),
     .out_valid           (out_valid),
     .out_p               (out_p),
@@ -94,7 +92,6 @@ module chroma_filter_tb;
   int        errors = 0;
   int        reached[BIN_COUNT];
   int        plant_at = -1;
-  int        tables[3][64];
 
   // Count cycles
   always @(posedge clk) begin
@@ -103,20 +100,6 @@ module chroma_filter_tb;
 
   function automatic int clip_sample(int value);
     return (value < 0) ? 0 : (value > 1023) ? 1023 : value;
-  endfunction
-
-  // Build three chroma QP tables: identity, a VVC-like curve and a random one with negative entries
-  function automatic void build_tables();
-    int value;
-    for (int i = 0; i < 64; i++) begin
-      tables[0][i] = i;
-      tables[1][i] = (i < 30) ? i : (i < 43) ? 29 + (i - 29) * 3 / 4 : i - 6;
-    end
-    value = -12;
-    for (int i = 0; i < 64; i++) begin
-      value = value + $urandom_range(2);
-      tables[2][i] = (value > 63) ? 63 : value;
-    end
   endfunction
 
   // Build two lines of a segment from a profile
@@ -190,54 +173,61 @@ module chroma_filter_tb;
 
   // Classify what the model did with the two halves of a segment
   function automatic void count_branches(input int p[4][4], input int q[4][4], input int po[4][4],
-                                         input int qo[4][4], input int bs, input int len_p, input int len_q,
-                                         input int qp, input int qp_offset, input int table_index,
-                                         input int beta_offset, input int tc_offset);
+                                         input int qo[4][4], input int bs[2], input int len_p[2], input int len_q[2],
+                                         input int qp[2], input int beta_offset, input int tc_offset);
     int          scratch_p[4][4];
     int          scratch_q[4][4];
     logic [31:0] read_p;
     logic [31:0] read_q;
     logic [31:0] write_p;
     logic [31:0] write_q;
-    int          qp_chroma;
     int          tc;
     bit          chose_large[2];
-    if (qp + qp_offset < 0 || qp + qp_offset > 63) begin
-      reached[BIN_INDEX_CLIPPED]++;
+    bit          filtered[2];
+    if ((bs[0] == 0) != (bs[1] == 0)) begin
+      reached[BIN_ONE_HALF_OFF]++;
     end
-    qp_chroma = tables[table_index][clip3(0, 63, qp + qp_offset)];
-    if (qp_chroma < 0) begin
-      reached[BIN_TABLE_NEGATIVE]++;
+    if (bs[0] != 0 && bs[1] != 0 && qp[0] != qp[1]) begin
+      reached[BIN_HALF_QPS_DIFFER]++;
     end
-    if (bs == 0) begin
-      reached[BIN_BS_ZERO]++;
-      return;
-    end
-    if (bs == 1) begin
-      reached[BIN_BS_ONE]++;
-    end
-    tc = ilf_model_pkg::TC_TABLE[clip3(0, 65, qp_chroma + 2 * (bs - 1) + 2 * tc_offset)];
-    if (tc == 0) begin
-      reached[BIN_TC_ZERO]++;
-      return;
-    end
-    chroma_segment_taps(p, q, bs, len_p, len_q, qp, qp_offset, tables[table_index], beta_offset, tc_offset,
-                        scratch_p, scratch_q, read_p, read_q, write_p, write_q);
+    chroma_segment_taps(p, q, bs, len_p, len_q, qp, beta_offset, tc_offset, scratch_p, scratch_q, read_p, read_q,
+                        write_p, write_q);
     for (int h = 0; h < 2; h++) begin
+      chose_large[h] = 1'b0;
+      filtered[h] = 1'b0;
+      if (qp[h] + 2 * beta_offset < 0 || qp[h] + 2 * beta_offset > 63) begin
+        reached[BIN_INDEX_CLIPPED]++;
+      end
+      if (bs[h] == 0) begin
+        reached[BIN_BS_ZERO]++;
+        continue;
+      end
+      if (qp[h] < 0) begin
+        reached[BIN_QP_NEGATIVE]++;
+      end
+      if (bs[h] == 1) begin
+        reached[BIN_BS_ONE]++;
+      end
+      tc = ilf_model_pkg::TC_TABLE[clip3(0, 65, qp[h] + 2 * (bs[h] - 1) + 2 * tc_offset)];
+      if (tc == 0) begin
+        reached[BIN_TC_ZERO]++;
+        continue;
+      end
+      filtered[h] = 1'b1;
       chose_large[h] = write_q[16 * h + 2];
       if (chose_large[h] && write_p[16 * h + 2]) begin
         reached[BIN_LARGE]++;
       end else if (chose_large[h]) begin
         reached[BIN_LARGE_BOUNDARY]++;
-      end else if (len_q == 3 && len_p == 3) begin
+      end else if (len_q[h] == 3 && len_p[h] == 3) begin
         reached[BIN_NORMAL_AFTER_DECISION]++;
-      end else if (len_q == 3) begin
+      end else if (len_q[h] == 3) begin
         reached[BIN_NORMAL_BOUNDARY]++;
       end else begin
         reached[BIN_NORMAL_SHORT]++;
       end
     end
-    if (chose_large[0] != chose_large[1]) begin
+    if (filtered[0] && filtered[1] && chose_large[0] != chose_large[1]) begin
       reached[BIN_HALVES_DIFFER]++;
     end
     for (int k = 0; k < 4; k++) begin
@@ -252,56 +242,68 @@ module chroma_filter_tb;
     end
   endfunction
 
+  // Draw the attributes of one half as the boundary-strength unit gives them: bS 1 only on large blocks
+  // A half is {qp, large blocks, bs}, all zero at bS 0
+  function automatic chroma_half_t draw_half();
+    logic [1:0] bs;
+    logic       large_blocks;
+    logic [6:0] qp;
+    bs = ($urandom_range(9) == 0) ? 2'd0 : 2'(1 + $urandom_range(1));
+    if (bs == 2'd0) begin
+      return '0;
+    end
+    large_blocks = (bs == 2'd1) || ($urandom_range(5) != 0);
+    qp = 7'(($urandom_range(7) == 0) ? $urandom_range(75) - 12 : 25 + $urandom_range(38));
+    return {qp, large_blocks, bs};
+  endfunction
+
   // Drive one random operation and queue what the model expects
   task automatic drive_operation();
-    expected_t item;
-    int        p[4][4];
-    int        q[4][4];
-    int        po[4][4];
-    int        qo[4][4];
-    int        beta_offset;
-    int        tc_offset;
-    int        qp_offset;
-    int        table_index;
-    int        bs;
-    int        len_p;
-    int        len_q;
-    int        qp;
-    int        tc_guess;
-    int        choice;
-    profile_t  profile;
-    segment_t  attr;
+    expected_t    item;
+    int           p[4][4];
+    int           q[4][4];
+    int           po[4][4];
+    int           qo[4][4];
+    int           beta_offset;
+    int           tc_offset;
+    int           bs[2];
+    int           len_p[2];
+    int           len_q[2];
+    int           qp[2];
+    int           tc_guess;
+    profile_t     profile;
+    chroma_attr_t attr;
+    chroma_half_t half[2];
     beta_offset = $urandom_range(24) - 12;
     tc_offset = $urandom_range(24) - 12;
-    qp_offset = $urandom_range(24) - 12;
-    table_index = $urandom_range(2);
-    bs = ($urandom_range(9) == 0) ? 0 : 1 + $urandom_range(1);
-    choice = $urandom_range(5);
-    len_p = (choice == 0) ? 1 : (choice == 1) ? 1 : 3;
-    len_q = (choice == 0) ? 1 : 3;
-    qp = ($urandom_range(7) == 0) ? $urandom_range(63) : 25 + $urandom_range(38);
-    tc_guess = ilf_model_pkg::TC_TABLE[clip3(0, 65, tables[table_index][clip3(0, 63, qp + qp_offset)]
-                                             + 2 * ((bs == 0) ? 1 : bs) - 2 + 2 * tc_offset)];
-    profile = profile_t'($urandom_range(PROFILE_COUNT - 1));
-    build_lines(profile, tc_guess, 0, p, q);
-    if ($urandom_range(2) == 0) begin
-      profile = profile_t'($urandom_range(PROFILE_COUNT - 1));
-    end
-    build_lines(profile, tc_guess, 2, p, q);
-    chroma_segment(p, q, bs, len_p, len_q, qp, qp_offset, tables[table_index], beta_offset, tc_offset, po, qo);
-    count_branches(p, q, po, qo, bs, len_p, len_q, qp, qp_offset, table_index, beta_offset, tc_offset);
+
+    // halves alike half of the time, else each its own
     attr = '0;
-    attr.bs = 2'(bs);
-    attr.len_p = 3'(len_p);
-    attr.len_q = 3'(len_q);
-    attr.qp = 6'(qp);
+    attr.boundary = $urandom_range(2) == 0;
+    half[0] = draw_half();
+    half[1] = ($urandom_range(1) == 0) ? half[0] : draw_half();
+    attr.first = half[0];
+    attr.second = half[1];
+    for (int h = 0; h < 2; h++) begin
+      bs[h] = int'(half[h].bs);
+      qp[h] = int'(half[h].qp);
+      len_q[h] = half[h][2] ? 3 : 1;
+      len_p[h] = (half[h][2] && !attr.boundary) ? 3 : 1;
+    end
+
+    // two lines of each half, shaped around that half's tc
+    for (int h = 0; h < 2; h++) begin
+      tc_guess = ilf_model_pkg::TC_TABLE[clip3(0, 65, qp[h] + 2 * ((bs[h] == 0) ? 1 : bs[h]) - 2 + 2 * tc_offset)];
+      if (h == 0 || $urandom_range(2) == 0) begin
+        profile = profile_t'($urandom_range(PROFILE_COUNT - 1));
+      end
+      build_lines(profile, tc_guess, 2 * h, p, q);
+    end
+    chroma_segment(p, q, bs, len_p, len_q, qp, beta_offset, tc_offset, po, qo);
+    count_branches(p, q, po, qo, bs, len_p, len_q, qp, beta_offset, tc_offset);
     in_attr <= attr;
     in_beta_offset_div2 <= 5'(beta_offset);
     in_tc_offset_div2 <= 5'(tc_offset);
-    in_qp_offset <= 5'(qp_offset);
-    for (int i = 0; i < 64; i++) begin
-      in_qp_table[7 * i +: 7] <= 7'(tables[table_index][i]);
-    end
     for (int k = 0; k < 4; k++) begin
       for (int i = 0; i < 4; i++) begin
         in_p[(k * 4 + i) * 10 +: 10] <= 10'(p[k][i]);
@@ -376,7 +378,6 @@ module chroma_filter_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("plant=%d", plant_at));
     void'($urandom(seed));
-    build_tables();
     $display("chroma_filter_tb: %0d operations, seed %0d", total, seed);
 
     // Reset, then drive and check half a cycle away from the clock edge

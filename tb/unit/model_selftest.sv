@@ -231,7 +231,7 @@ module model_selftest #(
       end
     end
 
-    chroma_segment(p, q, 2, 3, 3, 37, 0, table_identity, 0, 0, po, qo);
+    chroma_segment(p, q, '{2, 2}, '{3, 3}, '{3, 3}, '{37, 37}, 0, 0, po, qo);
     for (int i = 0; i < 3; i++) begin
       expect_equal($sformatf("chroma large p%0d", i), po[0][i], expected_large[2 - i]);
       expect_equal($sformatf("chroma large q%0d", i), qo[3][i], expected_large[3 + i]);
@@ -240,7 +240,7 @@ module model_selftest #(
     // lines 2 and 3 fail the large decision on their own
     p[2][3] = 140;
     p[3][3] = 140;
-    chroma_segment(p, q, 2, 3, 3, 37, 0, table_identity, 0, 0, po, qo);
+    chroma_segment(p, q, '{2, 2}, '{3, 3}, '{3, 3}, '{37, 37}, 0, 0, po, qo);
     expect_equal("chroma pair 0 p1", po[1][1], 103);
     expect_equal("chroma pair 0 q2", qo[0][2], 109);
     expect_equal("chroma pair 1 p1", po[2][1], 100);
@@ -250,14 +250,14 @@ module model_selftest #(
     p[2][3] = 100;
     p[3][3] = 100;
 
-    chroma_segment(p, q, 2, 1, 3, 37, 0, table_identity, 0, 0, po, qo);
+    chroma_segment(p, q, '{2, 2}, '{1, 1}, '{3, 3}, '{37, 37}, 0, 0, po, qo);
     expect_equal("chroma one side p1", po[2][1], 100);
     expect_equal("chroma one side p0", po[2][0], 104);
     expect_equal("chroma one side q0", qo[2][0], 106);
     expect_equal("chroma one side q1", qo[2][1], 108);
     expect_equal("chroma one side q2", qo[2][2], 109);
 
-    chroma_segment(p, q, 2, 1, 1, 37, 0, table_identity, 0, 0, po, qo);
+    chroma_segment(p, q, '{2, 2}, '{1, 1}, '{1, 1}, '{37, 37}, 0, 0, po, qo);
     expect_equal("chroma normal p1", po[1][1], 100);
     expect_equal("chroma normal p0", po[1][0], 104);
     expect_equal("chroma normal q0", qo[1][0], 106);
@@ -267,16 +267,16 @@ module model_selftest #(
     r = block(30, MODE_INTER, 3, 3);
     r.cbf_cb = 1'b1;
     r.ctb_edge_left = 1'b1;
-    chroma_edge_attr(r, r, 1'b1, 1'b0, 1, bs, len_p, len_q, qp);
+    chroma_edge_attr(r, r, 1'b1, 1'b0, 1, 0, table_identity, bs, len_p, len_q, qp);
     expect_equal("small coded chroma bs", bs, 0);
     r.pred_mode = MODE_INTRA;
-    chroma_edge_attr(r, r, 1'b1, 1'b0, 1, bs, len_p, len_q, qp);
+    chroma_edge_attr(r, r, 1'b1, 1'b0, 1, 0, table_identity, bs, len_p, len_q, qp);
     expect_equal("small intra chroma bs", bs, 2);
     expect_equal("small intra chroma len_p", len_p, 1);
     r = block(30, MODE_INTER, 4, 4);
     r.cbf_cr = 1'b1;
     r.ctb_edge_top = 1'b1;
-    chroma_edge_attr(r, r, 1'b0, 1'b1, 2, bs, len_p, len_q, qp);
+    chroma_edge_attr(r, r, 1'b0, 1'b1, 2, 0, table_identity, bs, len_p, len_q, qp);
     expect_equal("large coded chroma bs", bs, 1);
     expect_equal("large chroma on a CTU boundary len_p", len_p, 1);
     expect_equal("large chroma on a CTU boundary len_q", len_q, 3);
@@ -299,6 +299,158 @@ module model_selftest #(
     expect_equal("chroma picture x 4", m.cb_out[17 * 32 + 4], 100);
     expect_equal("chroma picture Cr", m.cr_out[17 * 32 + 8], 512);
     expect_equal("chroma picture overlap", m.overlap_count, 0);
+  endtask
+
+  // chroma QP mapped on each side, then averaged
+  task automatic test_chroma_qp();
+    record_t p;
+    record_t q;
+    int mapped[64];
+    int lowered[64];
+    int steps[14] = '{29, 30, 31, 32, 33, 33, 34, 34, 35, 35, 36, 36, 37, 37};
+    int bs;
+    int len_p;
+    int len_q;
+    int qp;
+
+    $display("chroma QP of each side");
+    for (int i = 0; i < 64; i++) begin
+      mapped[i] = (i < 30) ? i : (i < 44) ? steps[i - 30] : i - 6;
+      lowered[i] = i - 12;
+    end
+    p = block(20, MODE_INTRA, 4, 4);
+    q = block(50, MODE_INTRA, 4, 4);
+    q.ctb_edge_left = 1'b1;
+    chroma_edge_attr(p, q, 1'b1, 1'b0, 1, 0, mapped, bs, len_p, len_q, qp);
+    expect_equal("QpC of 20 and 50", qp, 32);
+    expect_equal("QpC of 20 and 50, bs", bs, 2);
+    chroma_edge_attr(p, q, 1'b1, 1'b0, 1, 3, mapped, bs, len_p, len_q, qp);
+    expect_equal("QpC of 20 and 50, offset 3", qp, 35);
+    p.qp_c = 6'd63;
+    q.qp_c = 6'd40;
+    chroma_edge_attr(p, q, 1'b1, 1'b0, 2, 12, mapped, bs, len_p, len_q, qp);
+    expect_equal("QpC clipped to 63 on one side", qp, 56);
+
+    // negative values: the sum is odd, and the shift rounds toward minus infinity
+    p.qp_c = 6'd0;
+    q.qp_c = 6'd7;
+    chroma_edge_attr(p, q, 1'b1, 1'b0, 1, -5, lowered, bs, len_p, len_q, qp);
+    expect_equal("QpC clipped to -12 on one side", qp, -11);
+    q.qp_c = 6'd0;
+    chroma_edge_attr(p, q, 1'b1, 1'b0, 1, -5, lowered, bs, len_p, len_q, qp);
+    expect_equal("QpC clipped to -12 on both sides", qp, -12);
+  endtask
+
+  // each half of a chroma segment takes its own records
+  task automatic test_chroma_halves();
+    ilf_model m;
+    record_t r;
+    int expected_large[6] = '{101, 103, 104, 106, 108, 109};
+    int expected;
+
+    $display("chroma segment halves with their own strength");
+    for (int variant = 0; variant < 2; variant++) begin
+      m = new(64, 64);
+      r = block(37, MODE_INTER, 5, 5);
+      r.ctb_w_log2 = 3'd3;
+      r.ctb_h_log2 = 3'd3;
+      r.pred_l0 = 1'b1;
+      fill_records(m, r);
+
+      // vertical edge at chroma x = 8, horizontal edge at chroma y = 8; only the second half of each segment is intra
+      for (int by = 0; by < 16; by++) begin
+        for (int bx = 0; bx < 16; bx++) begin
+          r = m.records[by * 16 + bx];
+          if (variant == 0 && bx == 4) begin
+            r.ctb_edge_left = 1'b1;
+            if (by % 2 == 1)
+              r.pred_mode = MODE_INTRA;
+          end
+          if (variant == 1 && by == 4) begin
+            r.ctb_edge_top = 1'b1;
+            if (bx % 2 == 1)
+              r.pred_mode = MODE_INTRA;
+          end
+          m.records[by * 16 + bx] = r;
+        end
+      end
+      fill_plane(m.y_in, 300);
+      fill_plane(m.cr_in, 512);
+      foreach (m.cb_in[i])
+        m.cb_in[i] = (((variant == 0) ? i % 32 : i / 32) < 8) ? 100 : 110;
+      m.run();
+      for (int line = 0; line < 4; line++) begin
+        for (int i = 0; i < 6; i++) begin
+          expected = (line < 2) ? ((i < 3) ? 100 : 110) : expected_large[i];
+          if (variant == 0)
+            expect_equal($sformatf("vertical halves, line %0d, x %0d", line, 5 + i), m.cb_out[(20 + line) * 32 + 5 + i],
+                expected);
+          else
+            expect_equal($sformatf("horizontal halves, column %0d, y %0d", line, 5 + i),
+                m.cb_out[(5 + i) * 32 + 12 + line], expected);
+        end
+      end
+      expect_equal($sformatf("halves overlap %0d", variant), m.overlap_count, 0);
+    end
+  endtask
+
+  // subblock edge four samples from a transform edge
+  task automatic test_subblock_length();
+    record_t p;
+    record_t q;
+    int bs;
+    int len_p;
+    int len_q;
+    int qp;
+    int sp[4][8];
+    int sq[4][8];
+    int po[4][8];
+    int qo[4][8];
+
+    $display("subblock edge four samples from a transform edge");
+    p = block(37, MODE_INTER, 4, 4);
+    p.pred_l0 = 1'b1;
+    p.sb_cu = 1'b1;
+    q = p;
+    q.mv_l0_x = 18'sd16;
+    q.sb_edge_left = 1'b1;
+    luma_edge_attr(p, q, 1'b1, 1'b0, bs, len_p, len_q, qp);
+    expect_equal("far subblock edge, length", len_p, 3);
+    q.sb_near_left = 1'b1;
+    luma_edge_attr(p, q, 1'b1, 1'b0, bs, len_p, len_q, qp);
+    expect_equal("near subblock edge, length", len_q, 2);
+    q.sb_tb4_left = 1'b1;
+    luma_edge_attr(p, q, 1'b1, 1'b0, bs, len_p, len_q, qp);
+    expect_equal("subblock edge beside a transform edge, bs", bs, 1);
+    expect_equal("subblock edge beside a transform edge, len_p", len_p, 1);
+    expect_equal("subblock edge beside a transform edge, len_q", len_q, 1);
+    q.sb_near_left = 1'b0;
+    q.sb_tb4_top = 1'b1;
+    q.sb_tb4_left = 1'b0;
+    luma_edge_attr(p, q, 1'b1, 1'b0, bs, len_p, len_q, qp);
+    expect_equal("top flag on a vertical edge, length", len_p, 3);
+    q.sb_tb4_left = 1'b1;
+    q.tb_edge_left = 1'b1;
+    q.tb_w_log2 = 3'd3;
+    p.tb_w_log2 = 3'd3;
+    luma_edge_attr(p, q, 1'b1, 1'b0, bs, len_p, len_q, qp);
+    expect_equal("transform edge keeps its length", len_q, 3);
+
+    // the weak filter changes p1 and q1 at length 2 and only p0 and q0 at length 1
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        sp[k][i] = (i == 3) ? 140 : 100;
+        sq[k][i] = 110;
+      end
+    end
+    luma_segment(sp, sq, 1, 2, 2, 37, 0, 0, po, qo);
+    expect_equal("length 2 p1", po[0][1], 102);
+    expect_equal("length 2 q1", qo[0][1], 108);
+    luma_segment(sp, sq, 1, 1, 1, 37, 0, 0, po, qo);
+    expect_equal("length 1 p1", po[0][1], 100);
+    expect_equal("length 1 p0", po[0][0], 104);
+    expect_equal("length 1 q0", qo[0][0], 106);
+    expect_equal("length 1 q1", qo[0][1], 110);
   endtask
 
   // boundary strength from motion
@@ -524,7 +676,10 @@ module model_selftest #(
     int cqo[4][4];
     int cpo_again[4][4];
     int cqo_again[4][4];
-    int table_identity[64];
+    int half_bs[2];
+    int half_len_p[2];
+    int half_len_q[2];
+    int half_qp[2];
     logic [31:0] read_p;
     logic [31:0] read_q;
     logic [31:0] write_p;
@@ -555,8 +710,6 @@ module model_selftest #(
     leaks = 0;
     strays = 0;
     filtered = 0;
-    for (int i = 0; i < 64; i++)
-      table_identity[i] = i;
     for (int trial = 0; trial < 4000; trial++) begin
       pick = random_range(0, 10);
       bs = random_range(1, 2);
@@ -607,16 +760,22 @@ module model_selftest #(
       if (unused_write_p != write_p || unused_write_q != write_q)
         leaks++;
 
-      // chroma alike
-      pick = random_range(0, 2);
+      // chroma alike, each half with attributes of its own
+      for (int h = 0; h < 2; h++) begin
+        pick = random_range(0, 2);
+        half_bs[h] = random_range(0, 2);
+        half_len_p[h] = (pick == 2) ? 3 : 1;
+        half_len_q[h] = (pick == 0) ? 1 : 3;
+        half_qp[h] = qp + random_range(-6, 6);
+      end
       for (int k = 0; k < 4; k++) begin
         for (int i = 0; i < 4; i++) begin
           cp[k][i] = p[k][i];
           cq[k][i] = q[k][i];
         end
       end
-      chroma_segment_taps(cp, cq, bs, (pick == 2) ? 3 : 1, (pick == 0) ? 1 : 3, qp, 0, table_identity,
-          beta_offset, tc_offset, cpo, cqo, read_p, read_q, write_p, write_q);
+      chroma_segment_taps(cp, cq, half_bs, half_len_p, half_len_q, half_qp, beta_offset, tc_offset, cpo, cqo,
+          read_p, read_q, write_p, write_q);
       for (int k = 0; k < 4; k++) begin
         for (int i = 0; i < 4; i++) begin
           if (!write_p[8 * k + i] && cpo[k][i] != cp[k][i])
@@ -629,8 +788,8 @@ module model_selftest #(
             cq[k][i] = perturb(cq[k][i], cq[k][1], mode);
         end
       end
-      chroma_segment_taps(cp, cq, bs, (pick == 2) ? 3 : 1, (pick == 0) ? 1 : 3, qp, 0, table_identity,
-          beta_offset, tc_offset, cpo_again, cqo_again, unused_p, unused_q, unused_write_p, unused_write_q);
+      chroma_segment_taps(cp, cq, half_bs, half_len_p, half_len_q, half_qp, beta_offset, tc_offset, cpo_again,
+          cqo_again, unused_p, unused_q, unused_write_p, unused_write_q);
       for (int k = 0; k < 4; k++) begin
         for (int i = 0; i < 4; i++) begin
           if (write_p[8 * k + i] && cpo_again[k][i] != cpo[k][i])
@@ -891,6 +1050,9 @@ module model_selftest #(
     test_long();
     test_ctu_boundary();
     test_chroma();
+    test_chroma_qp();
+    test_chroma_halves();
+    test_subblock_length();
     test_strength();
     test_no_filter();
     test_sao();

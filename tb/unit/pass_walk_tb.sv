@@ -130,10 +130,6 @@ module pass_walk_tb;
     .pass_header      (pass_header),
     .pass_left_header (pass_left_header),
     .busy             (busy),
-    .cb_qp_offset     (5'd1),
-    .cr_qp_offset     (5'd2),
-    .cb_qp_table      (qp_table()),
-    .cr_qp_table      (qp_table()),
     .input_waiting    (input_waiting),
     .output_starving  (output_starving),
     .pass_next        (pass_next),
@@ -159,15 +155,6 @@ module pass_walk_tb;
     .wb_extra         (wb_extra),
     .wb_attrs         (wb_attrs)
   );
-
-  // Map chroma QP one to one
-  function automatic logic [447:0] qp_table();
-    logic [447:0] table_bits;
-    for (int i = 0; i < 64; i++) begin
-      table_bits[7 * i +: 7] = 7'(i);
-    end
-    return table_bits;
-  endfunction
 
   // Widen a sample mask to bits; bit 32 of a group mask stands for the attribute bits
   function automatic logic [1279:0] bit_mask(input logic [127:0] mask, input int memory);
