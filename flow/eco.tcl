@@ -86,6 +86,32 @@ if {![llength $edits]} {
         puts "eco: $name clock at [format %.1f $arrival] ps, [format %.1f $floor] ps wanted, $count buffers in front"
     }
 
+    # Put a strong buffer beside each SRAM output whose path misses setup. An SRAM output drives the long wire
+    # to the pass engine weakly: luma_above_1 rd_out[233] took 390 ps to its first gate at SS in run 032, and
+    # the repair below inserts no buffer on a macro's output net.
+    set output_buffer BUFx12f_ASAP7_75t_SL
+    set buffered 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set macro [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin_name $name/[[$iterm getMTerm] getName]
+            set paths [find_timing_paths -path_delay max -through [get_pins $pin_name]]
+            if {![llength $paths] || [get_property [lindex $paths 0] slack] >= 0.0} continue
+            set loads [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == input"]
+            set box [$iterm getBBox]
+            set side [expr {abs([$box xMin] - [$macro xMin]) < abs([$box xMax] - [$macro xMax]) ? -1 : 1}]
+            set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            insert_buffer -buffer_cell $output_buffer -load_pins $loads -location [list [expr {$pin_x + 2.0 * $side}] $pin_y] \
+                -buffer_name sram_output_$buffered -net_name sram_output_$buffered
+            incr buffered
+        }
+    }
+    puts "eco: $buffered SRAM outputs buffered"
+
     # Repair setup at a higher price of area, which the core has room for, and go on with the ends in reach
     if {[tool_options ECO_SETUP_CONFIG] ne ""} {
         set_opt_config {*}[tool_options ECO_SETUP_CONFIG]
