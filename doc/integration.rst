@@ -7,11 +7,9 @@ takes its configuration over APB at 100 MHz. The specification's target is
 one 128x128 CTU in at most 4,000 core cycles, for each period within a
 picture and for the mean over consecutive pictures. The workload run of the
 testbench measures 3,680 cycles a CTU on average and 3,971 for the longest
-CTU (run 019), about 130 pictures a second at 7680x4320. The layout of this
-RTL reaches GDS (run 026) but is not signed off, and its hand-off views have
-not been written. The power, IR and hand-off figures below come from the
-first design (runs 012 to 014), whose RTL took 8,884 cycles a CTU, and are
-given for scale only. These notes give what you need to
+CTU (run 032), about 130 pictures a second at 7680x4320. The layout of this
+RTL (run 032) reaches GDS and the hand-off views, but it is not signed off.
+Each figure below names the run that measured it. These notes give what you need to
 place it in the SoC and time it. "Keelson-ILF interface" gives the ports,
 stream formats, output order and registers, and "Keelson-ILF specification"
 gives the design.
@@ -66,8 +64,8 @@ Clock      Functional mode        Shift      Notes
 The block builds its own clock trees. From the ``clk`` pin to every flop and
 SRAM clock pin, the target insertion delay is at most 350 ps, like the other
 decoder blocks, and the target skew at most 80 ps, at every corner. The
-layout of run 026 has 376.8 ps of insertion delay at SS, which misses the
-target, and 257.7 ps at FF, with a skew of 68.9 ps at SS and 54.7 ps at FF.
+layout of run 032 has 346.2 ps of insertion delay at SS and 234.6 ps at FF,
+with a skew of 57.4 ps at SS and 41.2 ps at FF.
 Balance the SoC tree to the block's measured insertion delay, which the
 hand-off reports. The SRAM clock pins are clocked ahead of the flops that
 drive them, on purpose, to help their hold.
@@ -240,15 +238,15 @@ rest on the SRAMs' typical-only views and are estimates.
 =================================  ==================================  ===================================
 Figure                             Target or estimate                  Measured
 =================================  ==================================  ===================================
-Cells                              About 50,000 (estimate)             187,715 synthesized (run 019)
-Core outline                       53% at 1.6:1                        479.52 x 300.24 um (run 019)
-Cycles per CTU, worst-case coding  4,000 or fewer                      3,680, longest 3,971 (run 019)
-``clk`` insertion delay            350 ps or less, every corner        376.8 ps at SS, not met (run 026)
-Clock skew, flops and SRAM pins    80 ps or less, every corner         68.9 ps at SS (run 026)
-Cell power, workload               No limit                            59.4 mW (run 028)
-Idle cell power, data held         15% of the workload figure or less  8.11%, 4.82 of 59.40 mW (run 028)
-Idle cell power, random data       15% of the workload figure or less  10.99%, 6.53 of 59.40 mW (run 029)
-Static IR drop                     3% of each rail or less             2.08% VDD, 2.10% VSS (run 029)
+Cells                              About 50,000 (estimate)             189,011 synthesized (run 032)
+Core outline                       53% at 1.6:1                        479.52 x 300.24 um (run 032)
+Cycles per CTU, worst-case coding  4,000 or fewer                      3,680, longest 3,971 (run 032)
+``clk`` insertion delay            350 ps or less, every corner        346.2 ps at SS (run 032)
+Clock skew, flops and SRAM pins    80 ps or less, every corner         57.4 ps at SS (run 032)
+Cell power, workload               No limit                            57.4 mW (run 032)
+Idle cell power, data held         15% of the workload figure or less  7.30%, 4.19 of 57.44 mW (run 032)
+Idle cell power, random data       15% of the workload figure or less  Not measured on this layout
+Static IR drop                     3% of each rail or less             2.19% VDD, 2.22% VSS (run 032)
 =================================  ==================================  ===================================
 
 Hand-off views

@@ -150,8 +150,12 @@ Working buffer
 The working buffer is two groups, A and B, of three 256x128 SRAMs each. A
 group word is 384 bits and holds one tile: 8x4 samples in 320 bits, sample
 ``(c, r)`` at bits ``10*(8r+c)+9`` down to ``10*(8r+c)``, and 64 bits of edge
-attributes. The attributes are four 16-bit segment records, for the tile's
-left edge, its inner vertical edge and the two halves of its top edge. Tile
+attributes. In a luma tile the attributes are four 16-bit segment records,
+for the tile's left edge, its inner vertical edge and the two halves of its
+top edge. In a chroma tile they are three pairs of 10-bit half-segment
+records, for the left edge and the two halves of the top edge, each half
+with its own bS, length and mapped chroma QP, and a bit that marks a top
+edge on a CTU boundary. Tile
 ``(tx, ty)`` of a workspace lies in group ``(tx + ty) mod 2``, so its
 horizontal and vertical neighbours lie in the other group. Each group makes
 one access a cycle, so the buffer makes two accesses a cycle, each a read or
@@ -279,8 +283,8 @@ periods after the unit's SAO.
 The slot of the right chroma margin has five words of 1,280 bits, four packed
 words a word. Word 0 holds the Cb and Cr packed words of rows 0 to 15, and
 word 1 those of rows 16 to 31. Words 2 to 4 hold the SAO columns, luma first,
-and the 16-bit records of the eight chroma edges in the spare quarter of word
-4. The packing stage writes a slot word by reading it, merging its part and
+and the 21-bit records of the eight chroma edges, in 24-bit slots, in the
+spare quarter of word 4. The packing stage writes a slot word by reading it, merging its part and
 writing it back, since the SRAMs have no write mask. It writes the records
 last in the unit, and the consumer's deferred chroma strip reads them in the
 cycle before its first cell of rows. The packing stage also reads the corner
@@ -506,9 +510,11 @@ Coding data and SAO parameters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``coding_above`` keeps, for each 4x4 block of the bottom 4x4 row of the CTU
-row above, the 117 bits of its record that the CTU-boundary edge needs from
-the P side (1,920 entries at 7,680 samples). Its spare 128 entries hold the
-P-side records of the current CTU's left column and inner unit boundaries.
+row above, the 115 bits of its record that the CTU-boundary edge needs from
+the P side, with the chroma QPs already mapped through both tables (1,920
+entries at 7,680 samples). Its spare 128 entries hold the P-side records of
+the current CTU's left column and inner unit boundaries, and the chroma
+attributes of each chroma tile, six half segments in 115 bits.
 
 ``sao_above`` keeps the SAO parameters and the four ``sao_across`` flags of
 each CTU of the row above. Entry ``cx`` holds the three 31-bit parameter sets

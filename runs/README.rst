@@ -5,7 +5,7 @@ The table lists the numbered runs of the design in the order in which they
 were made. ``signoff.csv`` holds the main figures of the last whole sign-off
 run, written by the sign-off command's ``--record`` option in run 013 on the
 first design, and is not edited by hand. No whole run has finished on the
-frozen RTL (run 028). A run that decided something, or failed, has a record beside this
+RTL since (run 028). A run that decided something, or failed, has a record beside this
 file with its lines, its diagnosis and what followed.
 
 The SRAMs have abstract models with a typical view only, so every setup and
@@ -27,6 +27,16 @@ The RTL is now frozen at commit 0671532. Every bench run passes on it, with
 die of 483.84 x 304.56 um. A later change of the RTL needs a reason from a
 report, a review or a failing test, recorded here with the run that shows
 it.
+
+Commit a99a2a2 changed the RTL for four rules of the edge attributes that
+differed from H.266 clause 8.8.3, each shown by a bench case that fails on
+commit 0671532's RTL (run 032): the chroma QP of each side, the chroma
+attributes of each half segment, subblock lengths next to a transform edge,
+and ``LUMA_LINES`` at 4. It also registers the coding-attribute queue's
+valid flag for the timing of ``rec_ready``. Every bench run passes on it,
+with 3,680 cycles a CTU, coverage is 99.72% of lines and 99.45% of branches,
+and 26 of 30 mutants and 18 of 20 control mutants are caught. It synthesizes
+to 189,011 cells and 28,553 um2 in the same core.
 
 Table of runs
 -------------
@@ -389,3 +399,17 @@ something, a record named after its number and subject.
      - not run
      - 38,411 um2
      - `031_rebuild_rtl_retimed.rst <031_rebuild_rtl_retimed.rst>`__
+   * - 032
+     - 2026-12-23
+     - The RTL with the H.266 chroma QP, chroma half and subblock rules
+       laid out from synthesis and judged by the sign-off command group by
+       group: every finished check but ``rtl`` (a 'tool:' row) passes, the clock and
+       constraint checks for the first time, and the clock insertion delay
+       meets 350 ps
+     - +7.4 ps (est.)
+     - 0 ps (est.)
+     - +8.1 ps at FF (est.)
+     - 0
+     - not finished
+     - 36,828 um2
+     - `032_h266_rules_layout.rst <032_h266_rules_layout.rst>`__
