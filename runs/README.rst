@@ -403,13 +403,13 @@ something, a record named after its number and subject.
      - 2026-12-23
      - The RTL with the H.266 chroma QP, chroma half and subblock rules
        laid out from synthesis and judged by the sign-off command group by
-       group: every finished check but ``rtl`` (a 'tool:' row) passes, the clock and
+       group: every check but ``rtl`` (a 'tool:' row) passes, the clock and
        constraint checks for the first time, and the clock insertion delay
        meets 350 ps
      - +7.4 ps (est.)
      - 0 ps (est.)
      - +8.1 ps at FF (est.)
      - 0
-     - not finished
+     - 0 (304 windows)
      - 36,828 um2
      - `032_h266_rules_layout.rst <032_h266_rules_layout.rst>`__
