@@ -180,7 +180,7 @@ The project's own checks on the final layout:
    PASS: every item (floorplan check)
 
 Not run on this layout: the idle check with random data on the streams
-(a first attempt was stopped to leave memory to the DRC check), the
+(two attempts were stopped to leave memory to other checks), the
 ``record`` check, which needs a whole run, and any whole run of the command,
 which does not fit this machine's memory. The design is therefore not
 signed off.
