@@ -162,11 +162,8 @@ the row_store bit of the scheduler's unit registers and
 them, and leaves 3 SRAM inputs undecided (24 in run 030). Neither the
 scheduler nor the pass engine's cell pipeline changed in this RTL. The row
 of ``signoff/pending`` stays a 'tool:' row, and ``make equiv-synth`` stands
-in. It proves the new synthesized netlist equal to the RTL:
-
-.. code-block:: text
-
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+in. It proves the new synthesized netlist equal to the RTL, ending with
+the verdict equivalent (exit 0).
 
 The project's own checks on the final layout:
 
