@@ -207,21 +207,21 @@ reconstruction stage and parser do when they leave their outputs as they
 are. Data that changes on idle inputs switches the input buffers and hold
 buffers of the 208 data inputs, and the logic ahead of their first
 registers, before any register can ignore it. The table gives both cases
-on the final layout of the frozen RTL and on the first design's layout.
+on the current final layout and on the first design's layout.
 
 =====================================  ================  ===============  ==============  =====
 Data inputs while valid is 0           Design            Idle cell power  Share           Run
 =====================================  ================  ===============  ==============  =====
-Held still (the idle check's setting)  Frozen RTL        4.82 mW          8.11%, met      028
-Random data every cycle                Frozen RTL        6.53 mW          10.99%, met     029
+Held still (the idle check's setting)  Current layout    4.19 mW          7.30%, met      032
+Random data every cycle                Current layout    5.96 mW          10.38%, met     033
 Held still (the idle check's setting)  First design      2.18 mW          11.26%, met     013
 Random data every cycle                First design      3.99 mW          20.63%, missed  014
 =====================================  ================  ===============  ==============  =====
 
-The frozen RTL's workload figure is 59.40 mW of standard-cell power, against
-19.35 mW for the first design, which filtered a CTU in 8,823 cycles.
+The current layout's workload figure is 57.44 mW of standard-cell power,
+against 19.35 mW for the first design, which filtered a CTU in 8,823 cycles.
 
-The frozen RTL meets the specification's idle limit in both cases. The
+The current layout meets the specification's idle limit in both cases. The
 first design met it only with the data held.
 The activity testbench chooses the case with ``+idle_inputs=held``, its
 default, or ``+idle_inputs=random``.
@@ -245,7 +245,7 @@ Cycles per CTU, worst-case coding  4,000 or fewer                      3,680, lo
 Clock skew, flops and SRAM pins    80 ps or less, every corner         57.4 ps at SS (run 032)
 Cell power, workload               No limit                            57.4 mW (run 032)
 Idle cell power, data held         15% of the workload figure or less  7.30%, 4.19 of 57.44 mW (run 032)
-Idle cell power, random data       15% of the workload figure or less  Not measured on this layout
+Idle cell power, random data       15% of the workload figure or less  10.38%, 5.96 of 57.44 mW (run 033)
 Static IR drop                     3% of each rail or less             2.19% VDD, 2.22% VSS (run 032)
 =================================  ==================================  ===================================
 

@@ -413,3 +413,17 @@ something, a record named after its number and subject.
      - 0 (304 windows)
      - 36,828 um2
      - `032_h266_rules_layout.rst <032_h266_rules_layout.rst>`__
+   * - 033
+     - 2026-12-23
+     - The layout of run 032 rebuilt on a new machine with every stage
+       figure the same; idle power with random data on the idle inputs is
+       10.38%, which meets 15%; the RTL comparison with the unpaired bits'
+       registers listed as retimed gives run 032's result, and the entry is
+       not kept
+     - +7.4 ps (est.)
+     - 0 ps (est.)
+     - +8.1 ps at FF (est.)
+     - 0
+     - not run
+     - 36,828 um2
+     - `033_rebuild_idle_rtl.rst <033_rebuild_idle_rtl.rst>`__

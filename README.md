@@ -64,12 +64,12 @@ sign-off command's checks of that layout, run by group.
 | DRC, macros | specification | no marker outside the rules that stock blocks break, on 304 of 1,519 windows; 19 of 19 macro items | 032 | met |
 | Routing | LEF rules, no open or short | 0 rule violations, 0 opens, 0 shorts (6 of 6 items) | 032 | met |
 | Workload power at TT | no limit | 210.4 mW, 152.4 of it in the SRAMs | 032 | estimate |
-| Idle standard-cell power | at most 15% of workload | 7.30% with data inputs held (4.19 of 57.44 mW); random data not run on this layout | 032, own check | met |
+| Idle standard-cell power | at most 15% of workload | 7.30% with data inputs held (4.19 of 57.44 mW, run 032); 10.38% with random data on the idle inputs (5.96 mW, run 033) | 032, 033, own check | met |
 | Scan shift through every chain | 16 chains | 16 of 16 shift 128 bits | 032, own check | met |
 | No control output unknown after reset | four-state run | passes | 032, own check | met |
 | Cells | about 50,000; specification's plan 176,000 | 189,011 synthesized | 032 | over the plan |
 | Bench runs | all pass | 16 of 16 bench items on the RTL; 24 of 24 on the synthesized and final netlists | 032 | met |
-| Final netlist against the RTL | proved | the command's comparison fails 30 registers, all readers of four bits it leaves unpaired; the synthesized netlist proved equal to the RTL (`make equiv-synth`) and the final one to the synthesized (sign-off, 6 of 6 items) | 032 | open, stand-in passes |
+| Final netlist against the RTL | proved | the command's comparison fails 30 registers, all readers of four bits it leaves unpaired, with or without those bits listed as retimed (runs 032, 033); the synthesized netlist proved equal to the RTL (`make equiv-synth`) and the final one to the synthesized (sign-off, 6 of 6 items) | 032, 033 | open, stand-in passes |
 | Coverage | 90% of lines and branches | 99.72% of lines, 99.45% of branches | 032 | met |
 | Mutants | 85% overall, 70% control | 26 of 30 (86.7%), control 18 of 20 (90%) | 032 | met |
 
